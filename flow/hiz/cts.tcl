@@ -240,9 +240,12 @@ clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf $leaf_cell -buf_
 # The tree builder balances each listed net on its own, so the leaves are
 # brought to the tile flops' arrival here by delay buffers in front of each
 # column's free registers, each clock gate and each SRAM buffer. The SRAMs
-# are clocked 60 ps ahead of the registers, which covers the macros' flat hold
-# at FF. Arrivals are nominal at SS, and the tile flops come the middle of
-# the tile's clock tree paths after its pin.
+# are clocked ahead of the registers, which covers the macros' flat hold at
+# FF. Arrivals are nominal at SS, and the tile flops come the middle of the
+# tile's clock tree paths after its pin. The lead comes out larger after
+# routing than this estimate shows. With 60 ps here, the routed SRAM pins led
+# the latest tile flops by up to 115 ps at SS, over the 100 ps skew cap across
+# both levels, so the lead here is 30 ps.
 set ::clock_tree_built 1
 read_sdc constraints/hiz_func.sdc
 set_propagated_clock [all_clocks]
@@ -333,7 +336,7 @@ foreach column [array names tile_pin] {
 foreach inst [array names sram_buffer] {
   set buffer [[$sram_buffer($inst) getFirstOutput] getInst]
   lappend groups [list [$buffer getName] [sta_pins [list [$buffer findITerm A]]] \
-    [sta_pins [tree_sinks $sram_buffer($inst)]] -60.0]
+    [sta_pins [tree_sinks $sram_buffer($inst)]] -30.0]
 }
 
 set target 0.0
@@ -359,7 +362,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $delay_cell -load_pins $roots -buffer_name clock_delay -net_name clock_delay \
+      insert_buffer -buffer_cell $delay_cell -load_pins $roots -buffer_name clock_delay -net_name clock_delay_net \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
       incr inserted
     }

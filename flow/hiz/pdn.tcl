@@ -36,8 +36,10 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # TILES
-# The tile's own grid ends in M6 straps, which the M7 straps cross.
-define_pdn_grid -name tile -macro -cells hiz_tile -voltage_domains CORE -halo {2.16 2.16 2.16 2.16}
+# The tile's own grid ends in M6 straps, which the M7 straps cross. The halo
+# is the SRAMs' 0.54 um for the same reason: with the 2.16 um keep-out as
+# the halo, the first row above tile 0 dropped 2.9% on VSS.
+define_pdn_grid -name tile -macro -cells hiz_tile -voltage_domains CORE -halo {0.54 0.54 0.54 0.54}
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # SRAMS

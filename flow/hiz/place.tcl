@@ -65,12 +65,116 @@ foreach iterm [[[$core_buffer findITerm Y] getNet] getITerms] {
 $core_buffer setLocation [expr {$x / $branches}] [expr {$y / $branches}]
 estimate_parasitics -placement
 
-# ELECTRICAL REPAIR
-# The tiles' chain is fixed, and repair may size its buffers but not split its
-# nets. The tiles' scan inputs and outputs run up to 400 um from the west
-# edge to a single pin each, which repair left unbuffered at 1.27 ns of slew,
-# so every net gets a repeater each 100 um.
+# PORT BUFFERS
 buffer_ports
+
+# TILE SCAN WIRES
+# The tiles' scan inputs and outputs run up to 400 um from a west port to a
+# tile's north edge. Repair buffered them every 100 um here, but later setup
+# repair took out the repeaters east of x = 117 um, and tile 7's inputs
+# arrived with 0.73 ns of slew after routing. Each wire gets repeaters of its
+# own about every 60 um, up from the port into the band and east along it,
+# and their nets are kept from repair. The repeaters of different wires are
+# staggered along the band and over eight rows.
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set repeater_pitch [expr {60 * $dbu}]
+proc box_centre {box} {
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set scan_wires {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "hiz_tile"} continue
+  set tile_top [[$inst getBBox] yMax]
+  foreach iterm [$inst getITerms] {
+    set pin [[$iterm getMTerm] getName]
+    if {![regexp {^scan_(in|out)\[\d+\]$} $pin -> direction]} continue
+    set port_side {}
+    foreach other [[$iterm getNet] getITerms] {
+      if {$other ne $iterm} {
+        set port_side $other
+      }
+    }
+    lappend scan_wires [list "[$inst getName]/$pin" $direction $iterm $port_side]
+  }
+}
+set band_y [expr {$tile_top + round(2.16 * $dbu) + 2 * $row_height}]
+set band_y [expr {$band_y - ($band_y - [[$block getCoreArea] yMin]) % $row_height}]
+
+proc sta_pin {iterm} {
+  get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+set wire_index 0
+set kept_nets {}
+foreach wire [lsort -dictionary -index 0 $scan_wires] {
+  lassign $wire wire_name direction tile_iterm port_iterm
+  lassign [box_centre [[$port_iterm getInst] getBBox]] port_x port_y
+  lassign [box_centre [$tile_iterm getBBox]] tile_x tile_y
+  set wire_y [expr {$band_y + ($wire_index % 8) * $row_height}]
+
+  # Points along the path, from the port's buffer to the tile pin
+  set legs [list [list $port_x $port_y $port_x $wire_y] [list $port_x $wire_y $tile_x $wire_y] \
+    [list $tile_x $wire_y $tile_x $tile_y]]
+  set length 0
+  foreach leg $legs {
+    lassign $leg x0 y0 x1 y1
+    incr length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  set points {}
+  set distance [expr {$repeater_pitch / 2 + ($wire_index % 16) * $repeater_pitch / 16}]
+  while {$distance < $length - $repeater_pitch / 4} {
+    set travelled 0
+    foreach leg $legs {
+      lassign $leg x0 y0 x1 y1
+      set leg_length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+      if {$distance <= $travelled + $leg_length} {
+        set fraction [expr {$leg_length ? double($distance - $travelled) / $leg_length : 0.0}]
+        lappend points [list [ord::dbu_to_microns [expr {round($x0 + ($x1 - $x0) * $fraction)}]] \
+          [ord::dbu_to_microns [expr {round($y0 + ($y1 - $y0) * $fraction)}]]]
+        break
+      }
+      incr travelled $leg_length
+    }
+    incr distance $repeater_pitch
+  }
+
+  # Repeaters are inserted from the load back to the driver. The net next to
+  # the port's buffer stays free for hold repair.
+  if {$direction eq "in"} {
+    set points [lreverse $points]
+    set load $tile_iterm
+  } else {
+    set load $port_iterm
+  }
+  set name tile_scan_${direction}_[incr wire_index]
+  set count 0
+  foreach point $points {
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins [sta_pin $load] -location $point \
+      -buffer_name ${name}_repeater -net_name ${name}_repeater_net
+    set net [$load getNet]
+    if {$direction eq "in" || $count > 0} {
+      lappend kept_nets $net
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set load [[$iterm getInst] findITerm A]
+      }
+    }
+    incr count
+  }
+}
+foreach net $kept_nets {
+  $net setDoNotTouch 1
+}
+puts "tile scan wires: [llength $scan_wires] wires, [llength $kept_nets] nets kept from repair"
+detailed_placement
+estimate_parasitics -placement
+
+# ELECTRICAL REPAIR
+# The tiles' chains are fixed, and repair may size their buffers but not split
+# their nets. Other long wires get a repeater each 100 um.
 repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 100
 detailed_placement
 estimate_parasitics -placement
