@@ -3,19 +3,19 @@ hiz,bench_cycles,3463
 hiz,bench_hit_blocks_per_cycle,1
 hiz,bench_steady_end_ns,3068
 hiz,bench_steady_start_ns,1180
-hiz,cell_area_um2,3721.38
+hiz,cell_area_um2,3788.39
 hiz,core_area_um2,88702.4
 hiz,die_area_um2,91455.1
 hiz,excepted_endpoints,277
 hiz,exceptions,14
-hiz,hold_slack_ns,0.002526
+hiz,hold_slack_ns,0.006418
 hiz,max_delays_ns,5.943
 hiz,period_ns,0.943
-hiz,power_mw,131.96
-hiz,setup_slack_ns,-0.021655
+hiz,power_mw,168.436
+hiz,setup_slack_ns,0.012854
 hiz,synth_cells,13189
 hiz,timed_endpoints,27057
-hiz,wire_length_um,490322
+hiz,wire_length_um,492428
 hiz_tile,bench_cycles,3463
 hiz_tile,bench_hit_blocks_per_cycle,1
 hiz_tile,bench_steady_end_ns,3068
