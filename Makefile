@@ -475,7 +475,8 @@ $(TOP)/views/hiz.gds: $(TOP)/7_final.gds
 	cp $< $@
 
 # SIGN-OFF
-top-signoff: $(TOP)/7_final.gds
+# Sign-off reads the tile at TT too (power, gate-level simulation).
+top-signoff: $(TOP)/7_final.gds $(TILE)/views/hiz_tile_tt.lib
 	signoff run signoff/hiz.toml
 
 # WHOLE SIGN-OFF
