@@ -187,7 +187,7 @@ Level             Layers                                 Notes
                                                          straps of their own at 2.16 pitch, since
                                                          a register file is narrower than the
                                                          core grid's pitch. The core grid stops
-                                                         0.54 um from each SRAM.
+                                                         0.54 um from each SRAM and each tile.
 ================  =====================================  ==========================================
 
 Two via arrays are set by hand. V6 uses a cut pitch of 0.34 x 0.08 um, because the default arrays
@@ -202,7 +202,10 @@ drop is 0.27% of the supply against its 1.0% (run record *hiz_tile: scan enable 
 routing*). The top's first whole sign-off run found 4.3% on each rail against its 2.0%, at the
 west end of the band, with M5 and M6 at 10.8 um, M8 and M9 at 21.6 um and the core grid stopping
 2.16 um from each SRAM. On the same cells the grid above drops 1.39% on VDD and 1.54% on VSS (run
-record *hiz: power grid on the first routed top*).
+record *hiz: power grid on the first routed top*). With the tiles' halo still at 2.16 um, the
+second route dropped 2.91% on VSS in the first row above tile 0, where the core straps stopped
+short of the tile. With 0.54 um there too, the third route drops 1.39% on VDD and 1.54% on VSS
+(run record *hiz: third route, signed off*).
 
 Clock
 -----
@@ -269,22 +272,23 @@ At the top, the clock tree stage builds the trunk itself and leaves only the lea
   net behind a clock gate, and ``clk_apb``.
 - Delay buffers in front of each register leaf, clock-gate head and SRAM buffer then bring every
   leaf to the tile flops' arrival (the tile's pin plus the middle of the tile view's clock paths),
-  and the SRAM pins to 60 ps ahead of it.
+  and the SRAM pins to 30 ps ahead of it.
 
 At the clock tree stage, with placement parasitics and no derates, this gives at SS a spread of
-34 ps over the top's 3,834 clk_core registers (488 to 523 ps), port registers within 20 ps of
-their mean, tile flops at about 498 to 518 ps, SRAM pins 55 to 70 ps ahead of the registers, and
-83 ps of skew over both levels with the SRAM pins counted (clock tree stage log, run record
-*hiz: second route, with the clock trunk*). At FF the SRAM lead shrinks to 14 to 32 ps, and hold
-repair covers the rest of the macros' 50 ps. The trunk is routed with double spacing at normal
-width, since double width left rect-only violations that the router could not clear.
+36 ps over the top's 3,834 ``clk_core`` registers (487 to 523 ps), port registers within 14 ps of
+their mean, SRAM pins 24 to 38 ps ahead of the registers' mean, and 54 ps of skew over both levels
+with the SRAM pins counted (clock tree stage log, run record *hiz: third route, signed off*). At FF
+the SRAM lead is -3 to 8 ps, and hold repair covers the macros' 50 ps. The trunk is routed with
+double spacing at normal width, since double width left rect-only violations that the router could
+not clear.
 
-After routing, with the sign-off parasitics, the clock report gives 504.2 ps of insertion at SS,
-port registers within 21.3 ps of their mean (16.9 ps at FF), the top's registers within 43 ps of
-each other, and the tile flops at 443 to 504 ps. The SRAM pins arrive at 330 to 414 ps, earlier
-than planned, so the skew over both levels is 114.5 ps at SS against the 100 ps limit (76.8 ps at
-TT, 61.4 ps at FF). The delay ahead of the SRAM leaves is the next thing to trim (run record
-*hiz: second route, with the clock trunk*).
+After routing, with the sign-off parasitics, the clock report gives 506.6 ps of insertion at SS,
+port registers within 17.6 ps of their mean (13.3 ps at FF), the top's registers within 40 ps of
+each other, tile flops at 399 to 507 ps and SRAM pins at 361 to 431 ps. The skew over both levels
+is 84.6 ps at SS, 56.3 ps at TT and 42.4 ps at FF. The SRAM lead comes out larger on the routed
+wires than the tree stage estimates it. With the 60 ps lead of the plan built at the tree
+stage, the second route's SRAM pins came at 330 to 414 ps and the skew at SS was 114.5 ps (run
+records *hiz: second route, with the clock trunk* and *hiz: third route, signed off*).
 
 Sign-off counts the skew of one level's registers only, so the insertion and skew over both levels
 are measured by a script of our own (``make check-clocks``) on the two levels' sign-off netlists
@@ -337,5 +341,19 @@ gates hang below a second buffer, as a tree grouped by location (about 24 sinks 
 leaves to a branch). At placement the chain brought the enable to tile 7 at 709 ps, 25 ps after the
 tile wants it (run record *hiz: first placement at full size*).
 
+``scan_mode`` gets a chain of the same kind beside it, and one buffer for the reset bypass gates.
+Both modes hold the port by case analysis, so neither ``buffer_ports`` nor repair buffers its net,
+which reached the tiles unbuffered at 0.350 ns of slew in the second route.
+
+The tiles' scan inputs and outputs run up to 400 um between a west port and a tile's north edge.
+The placement stage gives each of these 64 wires repeaters of its own (BUFx12f in LVT), about every
+60 um from the port's buffer up into the band and east along it, staggered along the band and over
+eight rows, and keeps their nets from repair. In the second route, later setup repair had taken
+out the repeaters east of x = 117 um, and the wire into tile 7 missed setup with 0.73 ns of slew.
+In the third route the worst of these wires has 12.9 ps of slack at SS (run record *hiz: third
+route, signed off*).
+
 The tile's scan shift simulation of its final netlist (``make tile-scan-shift``) passes on all
-four chains and rejects a copy with chain 1 broken. The top has no scan shift simulation yet.
+four chains and rejects a copy with chain 1 broken. The top's (``make top-scan-shift``) passes on
+all 40 chains through the eight tile copies and rejects a copy with one top chain and one tile
+chain broken.

@@ -48,11 +48,10 @@ insertion sees the same edge.
 
 Inside the tile the clock takes 187 ps on average at SS from the tile's pin, with 15 ps of skew
 (run record *hiz_tile: scan enable setup after routing*). The top's clock tree stage builds the
-designed trunk of the floorplan note (section Clock). On the second routed top, the clock report
-over both levels measures 504.2 ps of insertion from the corner pin at SS and port registers
-within 21.3 ps of their mean, but 114.5 ps of skew at SS, because the SRAM clock pins lead the
-registers by more than the planned 60 ps (run record *hiz: second route, with the clock trunk*).
-TT and FF are within 100 ps.
+designed trunk of the floorplan note (section Clock). On the signed-off top, the clock report
+over both levels measures 506.6 ps of insertion from the corner pin at SS, port registers within
+17.6 ps of their mean (13.3 ps at FF), and 84.6 ps of skew at SS, 56.3 ps at TT and 42.4 ps at FF
+(run record *hiz: third route, signed off*).
 
 ``clk_apb`` (5 ns) enters on the west edge and is asynchronous to ``clk_core``. Every crossing
 between the two is inside the block.
@@ -150,17 +149,20 @@ Power
 The SRAMs are taken at 8 mW for each of the eight 256x256 banks and 2 mW for each of the three
 64x64 register files, 70 mW for each block and 560 mW for the eight blocks of a GPU. Sign-off
 measures the cells' power on the final netlist at the typical corner, with the activity of the
-testbench's sustained workload. A tile's cells draw 4.47 mW there. The top's figure is not
-recorded yet.
+testbench's sustained workload. A tile's cells draw 4.52 mW there, and the whole block 168.4 mW,
+of which 150.4 mW is in the tiles and SRAMs and 18.0 mW in the top's own cells. Figures that rest
+on the SRAMs' typical-only views are estimates.
 
 The static drop limit is 3% of the supply per rail, with 2.0% inside the top's grid and 1.0% inside
-each tile. The routed tile's drop is 0.27%. The first routed top's is 4.3% on each rail, at the
-middle register file of the band (run record *hiz: first route and whole sign-off*). The engine's
+each tile. The routed tile's drop is 0.27%, and the signed-off top's is 1.39% on VDD and 1.54% on
+VSS, at the register files at the west end of the band (run record *hiz: third route, signed
+off*). The engine's
 grid must deliver the supply at the block's M9 pins (1.6 um straps at 21.6 um pitch) with its own
 drop on top of that.
 
 The cells are held to at most 35% SLVT and at least 30% RVT at every level. The routed tile has
-12.6% SLVT, 19.0% LVT and 68.4% RVT with no recovery step, and 19.8 uW of leakage at TT.
+12.5% SLVT, 18.9% LVT and 68.6% RVT with no recovery step, and 19.8 uW of leakage at TT. The top's
+own cells have 5.5% SLVT, 34.6% LVT and 59.9% RVT, and 40.5 uW of leakage at TT.
 
 The tile's figures in this section are those of the run record *hiz_tile: scan enable setup after
 routing*.
@@ -183,9 +185,9 @@ Tile timing, SS, TT, FF    ``views/hiz_tile_ss.lib``,                      commi
 Tile GDS                   ``build/hiz_tile/views/hiz_tile.gds``           built, signed off
 Constraints                ``constraints/hiz_func.sdc``,                   committed
                            ``constraints/hiz_shift.sdc``
-Top GDS, LEF, Liberty      ``build/hiz/views/``                            built from the second
-(SS, FF), SPEF, final                                                      routed top, which is
-netlist, SDC                                                               not signed off
+Top GDS, LEF, Liberty      ``build/hiz/views/``                            built from the third
+(SS, FF), SPEF, final                                                      routed top, signed off
+netlist, SDC                                                                                     
 Vt report                  ``make check-vt``, logs in ``build/checks/``    both levels measured
                                                                            on routed netlists
 =========================  ==============================================  =======================
@@ -197,34 +199,26 @@ The tile is routed to GDS and its whole sign-off run gives SIGNOFF PASS, with +1
 SS and +9.8 ps of hold at FF (run record *hiz_tile: hold margin for flat timing*). The hold margin
 is kept for flat timing with the top, which reads a tile's hold 4 to 6 ps worse.
 
-The top is routed to GDS a second time, with the designed trunk, the new power grid and a fix
-for each miss of its first run (run record *hiz: second route, with the clock trunk*). Its whole
-sign-off run misses these checks:
-
-===========  =====================================================  ==============================
-Check        Result                                                 Cause
-===========  =====================================================  ==============================
-slack        setup -21.7 ps and -7.3 ps at func SS, one endpoint    last repeater of each scan
-             each; hold met at every corner in both modes           wire 275 um short of tile 7
-electrical   4 pins over the slew limit at SS (0.350 ns)            ``scan_mode`` unbuffered
-ir           VSS 2.91% (at most 2.0%), VDD 1.39%                    core straps stop at the tile
-                                                                    grid's halo
-===========  =====================================================  ==============================
-
-Its DRC, LVS and clock checks pass. Our own checks on it stand as follows:
+The top is routed to GDS a third time, with a fix for each miss of its second run (run record
+*hiz: third route, signed off*). Its whole sign-off run gives SIGNOFF PASS, with +12.9 ps of setup
+at SS (an output, tile 7's ``scan_out[1]`` to ``scan_out[29]``), +17.2 ps on internal paths and
++6.4 ps of hold at FF. Our own checks on it pass:
 
 - ``make check-four-state`` passes, and rejects both broken copies of the RTL.
 - ``make tile-scan-shift`` passes on the tile's four chains and rejects a broken chain.
 - ``make top-scan-shift`` passes on all 40 chains through the tile copies, and rejects a copy
   with top chain 33 and tile copy 5's chain 1 cut.
-- ``make check-vt``: tile SLVT 12.5%, RVT 68.6%; top SLVT 6.0%, RVT 58.7%.
+- ``make check-vt``: tile SLVT 12.5%, RVT 68.6%; top SLVT 5.5%, RVT 59.9%.
 - ``make check-clocks`` gives the figures in section Clocks.
-- ``make check-flat-timing`` misses setup on the scan wire into tile 7 (-157.5 ps at func SS,
-  -1.8 ps at func FF), and passes hold and the shift mode.
+- ``make check-flat-timing`` passes in both modes at SS and FF, with +5.9 ps of setup at func SS
+  and +6.4 ps of hold at func FF.
 
-Not yet final
--------------
+Limits of the figures
+---------------------
 
-- The top fails sign-off on the checks above.
-- Skew over both levels misses at SS, and flat timing misses on one scan wire.
-- The block is not signed off until the top passes as well.
+- The sign-off DRC deck runs on 190 of the top's 946 windows, chosen by the command.
+- Timing and power that touch the SRAMs rest on their typical-only views, so those figures are
+  estimates.
+- The tile rebuilt from a clean checkout gives +11.8 ps of setup and +9.0 ps of hold, against
+  +13.2 ps and +9.8 ps for the tile of the signed-off build, so its flow does not repeat exactly
+  between builds. Both pass sign-off.

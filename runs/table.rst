@@ -101,6 +101,33 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0
      - 0
      - 48810 (55%)
+   * - `2026-12-21-hiz-third-route`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS
+     - 0 (worst +12.9)
+     - 0
+     - +6.4
+     - 0
+     - 0
+     - 48877 (55%)
+   * - `2026-12-21-hiz-third-route`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, clean checkout (``make signoff``)
+     - 0 (worst +11.8)
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 1638 (67%)
+   * - `2026-12-21-hiz-third-route`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, clean checkout (``make signoff``)
+     - 0 (worst +17.9)
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 48886 (55%)
    * - `2026-12-20-hiz-power-grid`_
      - hiz
      - drop check on the first route's cells, six grids
@@ -120,3 +147,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-20-hiz-first-route: 2026-12-20-hiz-first-route.rst
 .. _2026-12-21-hiz-second-route: 2026-12-21-hiz-second-route.rst
 .. _2026-12-20-hiz-power-grid: 2026-12-20-hiz-power-grid.rst
+.. _2026-12-21-hiz-third-route: 2026-12-21-hiz-third-route.rst

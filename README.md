@@ -12,6 +12,10 @@ hardened once and placed eight times.
 
 ## Status
 
+The design is **signed off** at both levels. The tile's whole `signoff` run and the top's give
+SIGNOFF PASS, every check of our own passes on the routed netlists of both, and `make signoff`
+from a clean checkout gives the same result (run record *hiz: third route, signed off*).
+
 RTL freeze is declared (commit 59ddc2e): from there on an RTL change needs a reason from a report,
 a review or a failing test, named in its commit. The last change before the freeze loads the fill
 skid buffer on `fill_ready` alone, after the top's global route showed `fill_valid` missing its
@@ -28,72 +32,62 @@ What is closed:
 - The whole RTL of both levels, at full size with 18 evaluators, and a self-checking testbench with
   a bit-exact reference model. All runs pass at both levels, with coverage at 100% of lines and
   branches and the mutant bars met (in CI), and at nine evaluators at half rate.
-- `hiz_tile` from RTL to GDS with a whole `signoff` run that gives **SIGNOFF PASS**, rerun in this
-  session with the same figures (run record *hiz_tile: hold margin for flat timing*), and its LEF
-  and Liberty views in `views/`. Its abstract now blocks the whole die.
-- `hiz` from RTL to GDS a second time, with the planned clock trunk, the new power grid and a fix
-  for each miss of its first sign-off run (run record *hiz: second route, with the clock trunk*).
-  Its whole sign-off run passes lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl,
-  structure, crossings, placement, macros, grid, routing, power, drc, lvs, clocks, corners,
-  parasitics, sdc, constrained, exceptions and goals, and its figures are recorded in
-  `runs/signoff.csv`. Hold is met at every corner in both modes.
-- The top's scan shift simulation passes all 40 chains through the eight tile copies and rejects a
-  copy with one top chain and one tile chain cut. The four-state simulation passes.
-- On the routed top, clock insertion is 504.2 ps from the corner pin (at most 595 ps), the port
-  registers sit within 21.3 ps of their mean at SS and 16.9 ps at FF (at most 25 ps), and the Vt
-  mix is met at both levels.
-- `make signoff` builds and signs off both levels and runs every own check, and lists each step
-  that fails.
+- `hiz_tile` from RTL to GDS with a whole `signoff` run that gives **SIGNOFF PASS** (run record
+  *hiz_tile: hold margin for flat timing*), and its LEF and Liberty views in `views/`.
+- `hiz` from RTL to GDS a third time, with repeaters of its own on the tiles' scan wires, a
+  buffered `scan_mode`, the tile grid's halo cut to 0.54 um and a 30 ps SRAM clock lead at the
+  tree stage. Its whole `signoff` run gives **SIGNOFF PASS** (run record *hiz: third route,
+  signed off*), and its figures are recorded in `runs/signoff.csv`.
+- Our own checks on the routed netlists of both levels: clock insertion 506.6 ps and skew over
+  both levels 84.6 ps at SS, port registers within 17.6 ps of their mean, flat timing in both
+  modes at SS and FF, the Vt mix at both levels without recovery, the top's scan shift simulation
+  over all 40 chains (and its broken copy rejected), and the four-state simulation.
+- The hand-off views of the top (`make views`): GDS, LEF, Liberty at SS and FF, SPEF, final
+  netlist and SDC, from the signed-off database.
+- `make signoff` from a clean checkout: both levels to GDS, SIGNOFF PASS at both, and every own
+  check passing. Its first pass, from ecb1805, stopped at the top's sign-off on a missing TT view
+  of the tile; the Makefile now builds that view first (ec730cc), and the rerun in the same
+  checkout rebuilt no stage and passed every step.
 
 What is open:
 
-- The top is **not signed off**: its second whole run gives SIGNOFF FAIL. It misses on slack
-  (setup -21.7 ps and -7.3 ps at func SS, one endpoint each, on the scan wires to and from tile 7),
-  electrical (the unbuffered `scan_mode` net, 0.350 ns against 0.32 ns) and ir (VSS 2.91% against
-  2.0%, in the row above tile 0's keep-out). Its levels check failed because the tile's GDS was
-  written again after the tile's own run; the tile's run, repeated on it, passes, and levels then
-  passes. The causes and the fix for each miss are in the run record.
-- Skew over both levels is 114.5 ps at SS (at most 100 ps): the SRAM clock pins lead the registers
-  by more than the planned 60 ps after routing. TT and FF pass.
-- Flat timing misses setup on the same scan wire into tile 7 (-157.5 ps at func SS, -1.8 ps at
-  func FF). Hold and the shift mode pass.
+- The tile rebuilt from the clean checkout has +11.8 ps of setup and +9.0 ps of hold, against
+  +13.2 ps and +9.8 ps for the tile in the signed-off build, so the tile's flow does not repeat
+  exactly between builds. The cause has not been traced.
 - `flow/scripts/eco.tcl`, a post-route stage that repairs setup and hold on the extracted wires and
-  reroutes only the nets it touches, is not yet a stage of the Makefile's flow. On a copy of the
-  first routed top it met hold and left setup at -73.3 ps, but its reroute took over an hour and
-  left 532 router violations, about 58 of them on the nets it changed (cut spacing, end-of-line
-  keep-out and 7 shorts), so its result is not usable as it stands.
-- `make signoff` has not run end to end from a clean checkout.
+  reroutes only the nets it touches, is not a stage of the Makefile's flow. On a copy of the first
+  routed top its reroute took over an hour and left 532 router violations, so it is not usable as
+  it stands. The signed-off top needed no ECO.
+- Two limits of the `signoff` command stand in its notes: its DRC deck runs on 190 of the top's
+  946 windows, chosen by the command, and timing and power that touch the SRAMs rest on their
+  typical-only views, so those figures are estimates.
 
-Each open item is a row in `signoff/pending`, under a key without a colon where the `signoff`
-command does not measure it.
+There is no `signoff/pending` file, since no sign-off check and no target of our own is open.
 
-Figures come from commit fb0cbea's flow and from the runs named in the table; `runs/table.rst`
+Figures come from commit ecb1805's flow and from the runs named in the table; `runs/table.rst`
 lists every run and `runs/signoff.csv` the recorded sign-off figures.
-
-The design is **not signed off**: the tile's whole run gives SIGNOFF PASS, and the top's second
-whole run gives SIGNOFF FAIL.
 
 ## Targets and results
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +13.2 ps (SS), hold +9.8 ps (FF), sign-off, SIGNOFF PASS | *hiz_tile: hold margin for flat timing*, rerun at this commit |
-| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | sign-off: setup -21.7 ps (func SS, one endpoint on a scan wire), hold met at SS and FF in both modes; first route: -113.9 ps, -1.1 ps | *hiz: second route, with the clock trunk*; *hiz: first route and whole sign-off* |
+| Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +13.2 ps (SS), hold +9.8 ps (FF), SIGNOFF PASS | *hiz_tile: hold margin for flat timing* |
+| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +12.9 ps (SS, an output), +17.2 ps (internal), hold +6.4 ps (FF), met in both modes at every corner, SIGNOFF PASS | *hiz: third route, signed off* |
 | Throughput on hits | 1 block per cycle | 1.0 (0.5 at nine evaluators) | bench `workload`; *Nine evaluators* |
 | Hit latency | at most 12 cycles | 10 cycles by the pipeline; the bound is asserted in every bench run | specification, section Lookup pipeline; bench |
 | Tile size | about 24,000 cells (estimate) | 12,461 after synthesis, 12,004 placed | *hiz_tile: first placement at full size* |
-| Top size (own logic) | about 16,000 cells (estimate) | 13,224 after synthesis | *hiz: first placement at full size* |
+| Top size (own logic) | about 16,000 cells (estimate) | 13,189 after synthesis | sign-off `size`, *hiz: third route, signed off* |
 | Tile outline | 1:2, 58% at start | 36.83 x 73.44 um, 58.15% | `make check-floorplan` |
-| Top outline | 2:1, 53% at start, channels at most 12 um | 427.68 x 213.84 um, 52.6%, channels 10.26 um | *hiz: first placement at full size* |
-| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 504.2 ps; skew 114.5 ps (SS), 76.8 ps (TT), 61.4 ps (FF); tile alone 187 ps, 15 ps | `make check-clocks` on the second route |
-| Port registers | within 25 ps of their mean at SS and FF | 21.3 ps (SS), 16.9 ps (FF); sign-off `clocks` passes | as above |
+| Top outline | 2:1, 53% at start, channels at most 12 um | 427.68 x 213.84 um, 52.6%, channels 10.26 um | `make top-check-floorplan` |
+| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.6 ps; skew 84.6 ps (SS), 56.3 ps (TT), 42.4 ps (FF); tile alone 180 ps, 15.6 ps | `make check-clocks` on the third route |
+| Port registers | within 25 ps of their mean at SS and FF | 17.6 ps (SS), 13.3 ps (FF); sign-off `clocks` passes | as above |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | SLVT 12.5%, LVT 18.9%, RVT 68.6%; leakage 19.8 uW at TT | `make check-vt` on the routed tile |
-| Vt mix, top | as above | SLVT 6.0%, LVT 35.3%, RVT 58.7%; leakage 42.7 uW at TT | `make check-vt` on the second route |
-| Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 2.91% (VSS); first route 4.27%, 4.22% | sign-off `ir`; *hiz: power grid on the first routed top* |
-| Power | (recorded) | tile 4.52 mW; top 162 mW with the eight tiles and eleven SRAMs, workload at TT | sign-off `power` |
+| Vt mix, top | as above | SLVT 5.5%, LVT 34.6%, RVT 59.9%; leakage 40.5 uW at TT, no recovery needed | `make check-vt` on the third route |
+| Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.54% (VSS) | sign-off `ir` |
+| Power | (recorded) | tile 4.52 mW; top 168.4 mW with the eight tiles and eleven SRAMs (estimate), workload at TT | sign-off `power` |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
 | Four-state | no control output unknown after reset | passes | `make check-four-state` |
-| Flat timing | met in every mode at SS and FF | setup -157.5 ps (func SS), -1.8 ps (func FF) on a scan wire; hold met; shift met | `make check-flat-timing` on the second route |
+| Flat timing | met in every mode at SS and FF | setup +5.9 ps (func SS), hold +6.4 ps (func FF); shift met | `make check-flat-timing` on the third route |
 
 ## Using the repository
 
