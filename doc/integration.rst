@@ -221,4 +221,5 @@ Limits of the figures
   estimates.
 - The tile rebuilt from a clean checkout gives +11.8 ps of setup and +9.0 ps of hold, against
   +13.2 ps and +9.8 ps for the tile of the signed-off build, so its flow does not repeat exactly
-  between builds. Both pass sign-off.
+  between builds. Yosys keeps different names for some aliased nets, and the figures first differ
+  after the global route stage's repair. Both tiles pass sign-off.

@@ -158,6 +158,8 @@ Vt, top                        SLVT 5.5%, RVT 59.9%            SLVT 5.4%, RVT 60
 
 The two tiles differ slightly (cell area 1,638.2 against 1,638.3 um2, wire 58,212 against
 58,357 um), so the tile's flow does not repeat exactly between builds at the same thread counts.
-The cause has not been traced. The clone has no locked limits beside it, so its ``lock`` check
+The two synthesized netlists differ in which name Yosys keeps for about 2,000 aliased nets. The
+placement and clock tree stage reports are identical, and the figures first differ after the
+global route stage's repair. The clone has no locked limits beside it, so its ``lock`` check
 was not applicable. Its whole sequence took about two hours of wall time while the other runs
 shared the machine.

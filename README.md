@@ -53,7 +53,9 @@ What is open:
 
 - The tile rebuilt from the clean checkout has +11.8 ps of setup and +9.0 ps of hold, against
   +13.2 ps and +9.8 ps for the tile in the signed-off build, so the tile's flow does not repeat
-  exactly between builds. The cause has not been traced.
+  exactly between builds. The two synthesized netlists differ in which name Yosys keeps for
+  about 2,000 aliased nets. The placement and clock tree reports are identical, and the figures
+  first differ after the global route stage's repair.
 - `flow/scripts/eco.tcl`, a post-route stage that repairs setup and hold on the extracted wires and
   reroutes only the nets it touches, is not a stage of the Makefile's flow. On a copy of the first
   routed top its reroute took over an hour and left 532 router violations, so it is not usable as
