@@ -10,6 +10,6 @@ abutilon-hiz is the early depth-plane culling unit of a GPU raster back end, bui
 - The `floorplan note <floorplan.rst>`_ derives the sizes, outlines, pins, power grid, clock tree
   and scan chains of both levels.
 - The `integration notes <integration.rst>`_ say what chip integration needs to place, clock, reset
-  and program the block, and what is not yet final.
+  and program the block, and the limits of its figures.
 - The `design review <design_review.rst>`_ lists the faults found in the plan and what covers each.
 - The `verification plan <verification.rst>`_ describes the testbench and its runs.
