@@ -149,9 +149,10 @@ Power
 The SRAMs are taken at 8 mW for each of the eight 256x256 banks and 2 mW for each of the three
 64x64 register files, 70 mW for each block and 560 mW for the eight blocks of a GPU. Sign-off
 measures the cells' power on the final netlist at the typical corner, with the activity of the
-testbench's sustained workload. A tile's cells draw 4.52 mW there, and the whole block 168.4 mW,
-of which 150.4 mW is in the tiles and SRAMs and 18.0 mW in the top's own cells. Figures that rest
-on the SRAMs' typical-only views are estimates.
+testbench's sustained workload. A tile's cells draw 4.52 mW there, and the top's own cells
+18.0 mW. Sign-off's total for the block, 168.4 mW, adds the stated 70 mW to the SRAMs' own
+44.2 mW from their Liberty views. With the stated figures alone the block draws about 124 mW. Figures that rest on
+the SRAMs' typical-only views are estimates.
 
 The static drop limit is 3% of the supply per rail, with 2.0% inside the top's grid and 1.0% inside
 each tile. The routed tile's drop is 0.27%, and the signed-off top's is 1.39% on VDD and 1.54% on

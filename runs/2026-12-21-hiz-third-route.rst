@@ -95,9 +95,23 @@ removed and the whole run was started again, and that run is the one recorded in
 Two limits of the command's checks apply. Its DRC deck ran on 190 of the die's 946 windows,
 chosen by the command, and 109,348 markers lie in 17 rules that stock blocks break too and are not
 judged. Paths that touch the SRAMs are timed on their typical-only views, so those figures are
-estimates. Power is 168.4 mW at TT on the workload, of which 150.4 mW is in the macros (the
-eight tiles at their own 4.52 mW each, and the eleven SRAMs) and 18.0 mW in the top's own cells.
-The second route recorded 132.0 mW, and the cause of the difference has not been traced.
+estimates. Power is 168.4 mW at TT on the workload. From the power check's instance table it
+is made up as follows:
+
+==========================================================  ========
+Part                                                        Power
+==========================================================  ========
+Top's own cells (buffers 13.1 mW, other cells 4.9 mW)       18.0 mW
+SRAMs by their Liberty views (banks 26.7, register files     44.2 mW
+17.5)
+SRAMs at the stated 8 mW and 2 mW                           70.0 mW
+Tiles at their own run's 4.52 mW                            36.2 mW
+==========================================================  ========
+
+The sign-off configuration adds the specification's 8 mW and 2 mW to each SRAM's own power from
+its view, so the SRAMs count twice. With the stated figures alone the block draws about 124 mW.
+The static drop is judged on the larger figure and passes. The second route recorded 132.0 mW. Its instance table is gone, so the
+cause of that difference has not been traced.
 
 Own checks
 ----------

@@ -62,7 +62,8 @@ What is open:
   it stands. The signed-off top needed no ECO.
 - Two limits of the `signoff` command stand in its notes: its DRC deck runs on 190 of the top's
   946 windows, chosen by the command, and timing and power that touch the SRAMs rest on their
-  typical-only views, so those figures are estimates.
+  typical-only views, so those figures are estimates. Its power figure counts the SRAMs both by
+  their Liberty views (44.2 mW) and at the stated 8 mW and 2 mW (70 mW).
 
 There is no `signoff/pending` file, since no sign-off check and no target of our own is open.
 
@@ -86,7 +87,7 @@ lists every run and `runs/signoff.csv` the recorded sign-off figures.
 | Vt mix, tile | SLVT at most 35%, RVT at least 30% | SLVT 12.5%, LVT 18.9%, RVT 68.6%; leakage 19.8 uW at TT | `make check-vt` on the routed tile |
 | Vt mix, top | as above | SLVT 5.5%, LVT 34.6%, RVT 59.9%; leakage 40.5 uW at TT, no recovery needed | `make check-vt` on the third route |
 | Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.54% (VSS) | sign-off `ir` |
-| Power | (recorded) | tile 4.52 mW; top 168.4 mW with the eight tiles and eleven SRAMs (estimate), workload at TT | sign-off `power` |
+| Power | (recorded) | tile 4.52 mW; top 168.4 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power` |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
 | Four-state | no control output unknown after reset | passes | `make check-four-state` |
 | Flat timing | met in every mode at SS and FF | setup +5.9 ps (func SS), hold +6.4 ps (func FF); shift met | `make check-flat-timing` on the third route |
