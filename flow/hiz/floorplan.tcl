@@ -13,24 +13,20 @@ link_design hiz
 read_sdc constraints/hiz_func.sdc
 
 # OUTLINE
-# The die is 2:1 and holds the cells, tiles and macros at 53% of its core.
-# With a margin m around the core, (2h - 2m) by (h - 2m) must equal the
-# summed area over 0.53, which gives the die height h.
-set utilization 0.53
+# The die is fixed at its RTL freeze figure, 427.68 x 213.84 um with a 2.16 um
+# margin, so that a change in synthesis moves no macro or pin. The floorplan
+# notes derive it from 53% of the frozen area of cells, tiles and macros.
 set margin 2.16
+set width 427.68
+set height 213.84
 set area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core_area [expr {$area / $utilization}]
-set height [expr {(6 * $margin + sqrt(4 * $margin * $margin + 8 * $core_area)) / 4}]
-
-# Heights are whole multiples of 2.16 um (8 rows and 45 M4 tracks), so the
-# macros, rows and pin tracks line up with the die edges.
-set height [expr {ceil($height / 2.16) * 2.16}]
-set width [expr {2 * $height}]
-puts [format "Cells and macros %.0f um2, die %.2f x %.2f um" $area $width $height]
+set core_area [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+puts [format "Cells and macros %.0f um2, die %.2f x %.2f um, utilization %.2f%%" $area $width $height \
+  [expr {100.0 * $area / $core_area}]]
 
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]] \

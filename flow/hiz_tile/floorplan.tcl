@@ -13,8 +13,8 @@ link_design hiz_tile
 remove_buffers
 
 # CELL AREA
-# Every flop is counted as the scan flop that will replace it, so the core is
-# sized for the scan netlist.
+# Every flop is counted as the scan flop that will replace it, as at the
+# floorplan of the scan netlist.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -26,18 +26,14 @@ foreach inst [$block getInsts] {
 }
 
 # OUTLINE
-# Core at 58% utilization inside a 1:2 die (width to height). The core width
-# solves w * (2w + 2 * margin) = area, and both sides are whole sites and
-# whole row pairs.
-set site_width 0.054
-set row_pair 0.54
+# The die is fixed at its RTL freeze figure, 36.828 x 73.44 um with a 1.08 um
+# margin, so that a change in synthesis moves no pin or row. The floorplan
+# notes derive it from 58% of the frozen cell area.
 set margin 1.08
-set core_area [expr {$cell_area / 0.58}]
-set core_width [expr {(sqrt($margin * $margin + 2.0 * $core_area) - $margin) / 2.0}]
-set core_width [expr {$site_width * round($core_width / $site_width)}]
-set die_width [expr {$core_width + 2 * $margin}]
-set core_height [expr {$row_pair * round((2.0 * $die_width - 2 * $margin) / $row_pair)}]
-set die_height [expr {$core_height + 2 * $margin}]
+set die_width 36.828
+set die_height 73.44
+set core_width [expr {$die_width - 2 * $margin}]
+set core_height [expr {$die_height - 2 * $margin}]
 puts [format "cell area %.1f um2, core %.3f x %.3f um, utilization %.2f%%" \
   $cell_area $core_width $core_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
