@@ -77,3 +77,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_hit_blocks_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 91456
