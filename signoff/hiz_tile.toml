@@ -78,3 +78,14 @@ reason = "scan flops replace the plain flops after synthesis, and the chains are
 top = "hiz_tile_tb"
 files = ["tb/hiz_ref_pkg.sv", "tb/hiz_tile_tb.sv"]
 plusargs = ["+test=random", "+test=reset_pulses"]
+
+# COMMITTED VIEWS
+# views/ keeps the routed tile's abstract and timing views for CI, where the
+# top's synthesis reads them in place of a routed tile.
+[[rebuilt]]
+committed = "views/hiz_tile.lef"
+built = "build/hiz_tile/views/hiz_tile.lef"
+
+[[rebuilt]]
+committed = "views/hiz_tile_*.lib"
+built = "build/hiz_tile/views/hiz_tile_*.lib"
