@@ -1,5 +1,13 @@
 set corner [string toupper [regsub {^views_} $::env(STAGE) ""]]
 set ::env(FLOW_CORNERS) $corner
+
+# Without the tile and SRAM views of the corner the tiles and macros would be
+# left unlinked, and every arc through them would be missing from the model.
+if {![info exists ::env(MACRO_LIBS_$corner)]} {
+  puts "views: MACRO_LIBS_$corner does not name the macro views at $corner"
+  exit 1
+}
+
 read_db build/hiz/7_final.odb
 source flow/scripts/load.tcl
 
