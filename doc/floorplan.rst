@@ -90,14 +90,18 @@ Sum A                                  46,616
 The top's first flow run gave a die of 427.68 x 213.84 um and a core of 88,702 um2, filled to
 52.6% at the floorplan. Because the height is rounded, the outline stays the same for any top cell
 area between about 1,400 and 2,300 um2. The first plan, with a tile of 46 x 93 um, had
-474 x 237 um. The floorplan stage computes the outline from the synthesized netlist, so the figures
-below follow it when the top's synthesis changes.
+474 x 237 um. The outline derived here is now a fixed figure of the floorplan stage (section
+Outlines at RTL freeze).
 
 Outlines at RTL freeze
 ----------------------
 
 The RTL is frozen, so the measured areas above no longer move, and the outlines that 58% and 53%
-give from them are the die areas that the limits can hold as goals on ``die_area_um2``:
+give from them are the die areas that the limits hold as goals on ``die_area_um2``. Both floorplan
+stages now set these outlines as fixed figures instead of computing them from the synthesized
+netlist, so a change in synthesis moves no macro, pin or row. They print the starting utilization
+that results, and the floorplan check fails when it is more than one point off 58% (tile) or 53%
+(top).
 
 =========  ===========================  ================  ====================================
 Level      Die (um)                     die_area_um2      Measured area at the floorplan
@@ -107,7 +111,7 @@ hiz        427.68 x 213.84              91,455.1          46,617 um2 of cells, t
                                                           52.6% of the core
 =========  ===========================  ================  ====================================
 
-Both figures come from the floorplan stage logs of the frozen RTL, and the sign-off runs report the
+Both areas come from the floorplan stage logs of the frozen RTL, and the sign-off runs report the
 same ``die_area_um2``.
 
 The macros are then placed as follows (macro and pin stage logs of the same run, in um from the
@@ -153,14 +157,16 @@ least 0.192 um apart and 4 um clear of the corners. The regions follow the tile 
 =======  ==========================================  =====  ========================================
 Edge     Pins                                        Count  Region (um)
 =======  ==========================================  =====  ========================================
-West     ``scan_*``                                  82     8 to tile top - 4 (8 to 71.6)
+West     ``scan_in*``, ``scan_out*``                 80     8 to tile top - 12 (8 to 63.6)
+West     ``scan_en``, ``scan_mode``                  2      tile top - 12 to tile top - 4
+                                                            (63.6 to 71.6)
 West     ``blk_*``                                   164    tile top - 4 to band middle + 48
                                                             (71.6 to 144.1)
 West     ``apb_*``, ``clk_apb``, ``rst_core_n``,     84     band middle + 48 to die top - 4
          ``rst_apb_n``                                      (144.1 to 209.8)
 East     ``res_*``                                   106    band middle +- 40 (56.1 to 136.1)
-North    ``miss_*``                                  29     8 to 96
-North    ``fill_*``                                  258    100 to die width - 8 (100 to 419.7)
+North    ``miss_*``, ``fill_valid``, ``fill_ready``  31     8 to 44
+North    ``fill_data*``                              256    48 to 176
 SW       ``clk_core``                                1      corner pin on M4 at (0.2, 2.17)
 =======  ==========================================  =====  ========================================
 
