@@ -1,8 +1,8 @@
 # REPEATABLE NET ORDER
 # Yosys's splitnets keys the wires that it splits by their heap address, so
 # the new one-bit wires come out in a different order in every run. That
-# order reaches insbuf, which then numbers its 2,233 alias buffers differently,
-# and later stages break ties by instance name. The design is sorted by name
+# order reaches insbuf, which then gives its alias buffers other instance
+# names, and later stages break ties by instance name. The design is sorted by name
 # right after the split to avoid this. The procedure must exist before the
 # ORFS script imports the Yosys commands, which skips a name already taken.
 proc splitnets {args} {
