@@ -30,11 +30,19 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 # tree clocks the gates about 120 ps early, and repair spends its passes
 # there. Shift runs at 10 ns. Hold is repaired with the enable free, so that
 # the shift paths are covered.
+# Hold also takes the kit's two smaller delay cells, which the list of cells
+# left out bars with the other xp cells. One gives the delay of two or three
+# of the smallest buffers. HB3xp67 and HB4xp67 are left out, because at SS
+# they cost over 100 ps: on a trial route they put the plane broadcast to
+# tile 7 20 ps short of setup.
+set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
+unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_congestion_timing.rpt
