@@ -228,9 +228,13 @@ tile-scan-shift-broken: $(TILE)/7_final.odb
 
 # SIGN-OFF
 # The whole run goes to the command's own folder, build/signoff/hiz_tile, where
-# the top's sign-off and the flat timing script look for it.
+# the top's sign-off and the flat timing script look for it. Both levels are
+# judged against the release bars, under which nothing may be open and the
+# tile's own bench does not count.
+SIGNOFF_FLAGS ?= --release
+
 tile-signoff: $(TILE)/7_final.gds tile-scan-shift tile-scan-shift-broken
-	signoff run signoff/hiz_tile.toml
+	signoff run signoff/hiz_tile.toml $(SIGNOFF_FLAGS)
 
 # PICTURES
 tile-picture: runs/hiz_tile-placed.png runs/hiz_tile-routed.png
@@ -479,15 +483,15 @@ $(TOP)/views/hiz.gds: $(TOP)/7_final.gds
 # SIGN-OFF
 # Sign-off reads the tile at TT too (power, gate-level simulation).
 top-signoff: $(TOP)/7_final.gds $(TILE)/views/hiz_tile_tt.lib
-	signoff run signoff/hiz.toml
+	signoff run signoff/hiz.toml $(SIGNOFF_FLAGS)
 
 # WHOLE SIGN-OFF
 # Every level is built to GDS and signed off, tile first, and then the
-# project's own checks run on the routed netlists. Each step runs even when an
-# earlier one fails, every failure is listed at the end, and the target fails
-# if any step did.
+# project's own checks run on the routed netlists, and the hand-off folder is
+# written last. Each step runs even when an earlier one fails, every failure
+# is listed at the end, and the target fails if any step did.
 SIGNOFF_STEPS := tile-signoff top-signoff views top-scan-shift top-scan-shift-broken \
-  check-four-state check-vt check-clocks check-flat-timing
+  check-four-state check-vt check-clocks check-flat-timing handoff
 
 .PHONY: signoff
 signoff:
