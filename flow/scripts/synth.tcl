@@ -9,7 +9,13 @@
 proc splitnets {args} {
   yosys splitnets {*}$args
   yosys write_rtlil -sort /dev/null
+  set ::splitnets_sorted 1
 }
 
 # ORFS SYNTHESIS
 source $::env(SCRIPTS_DIR)/synth.tcl
+
+# A netlist written without the sort must not reach the floorplan.
+if {![info exists ::splitnets_sorted]} {
+  error "synth: splitnets ran without the sort by name, so the netlist is not repeatable"
+}
