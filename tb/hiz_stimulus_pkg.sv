@@ -213,6 +213,85 @@ package hiz_stimulus_pkg;
     return result;
   endfunction
 
+  // Difference plane with B = 0, so every row holds the same values, whose corner column at
+  // x = column adds floor(C / column) and A with a carry generated at bit 0, propagated to bit
+  // position - 1 and killed at bit position, every bit above propagating. The corner is then
+  // -2^position * column plus a remainder below 4. When rising is set, the sum generates at bit
+  // position instead, with no carry below it, and propagates it to the top, so the corner is
+  // (2^position - 1) * column plus the remainder. A carry passed over the killing bit in the first
+  // form, or lost on its way to the top in the second, flips the corner's sign.
+  function automatic plane_t column_difference(int column, int position, bit rising, longint unsigned split);
+    plane_t result;
+    longint from_c;  // floor(C / column)
+    longint from_a;  // A
+    from_c = rising ? 0 : 1;
+    from_a = rising ? 0 : 1;
+    for (int index = rising ? 0 : 1; index < position; index++)
+      if (split[index])
+        from_c += longint'(1) <<< index;
+      else
+        from_a += longint'(1) <<< index;
+    if (rising) begin
+      from_c += longint'(1) <<< position;
+      from_a -= longint'(1) <<< position;
+    end else begin
+      from_a -= longint'(1) <<< (position + 1);
+    end
+    result.a = from_a;
+    result.b = 0;
+    result.c = from_c * longint'(column) + longint'(split[63:62]);
+    return result;
+  endfunction
+
+  // Difference plane with B = 0 whose value at corner column x = column is value.
+  function automatic plane_t level_difference(int column, longint value, longint slope);
+    plane_t result;
+    result.a = slope;
+    result.b = 0;
+    result.c = value - longint'(column) * slope;
+    return result;
+  endfunction
+
+  // A stored coefficient for a wide incoming one, chosen bit by bit, so that the difference
+  // generates a carry at a bit below 35 where the incoming coefficient is 1, and either
+  // propagates it to the top or kills it at a higher bit below 35 where the incoming one is 0.
+  // Below the generating bit each bit propagates, or kills where the incoming bit is 0. Returns 0
+  // when the incoming coefficient has no 1 to generate from.
+  function automatic bit carry_stored(longint incoming, longint unsigned choice, output longint stored);
+    logic signed [COEF_WIDTH-1:0] word;
+    int ones[$];
+    int zeros[$];
+    int generate_bit;
+    int pick;
+    word = COEF_WIDTH'(incoming);
+    stored = incoming;
+    for (int index = 0; index < 35; index++)
+      if (word[index])
+        ones.push_back(index);
+      else
+        zeros.push_back(index);
+    if (ones.size() == 0)
+      return 1'b0;
+    pick = int'(choice % longint'(ones.size()));
+    generate_bit = ones[pick];
+    word[generate_bit] = 1'b0;
+    if (choice[63]) begin
+      int above[$];
+      foreach (zeros[position])
+        if (zeros[position] > generate_bit)
+          above.push_back(zeros[position]);
+      if (above.size() > 0) begin
+        pick = int'((choice >> 8) % longint'(above.size()));
+        word[above[pick]] = 1'b1;
+      end
+    end
+    for (int index = 0; index < generate_bit; index++)
+      if (!word[index] && choice[20 + index])
+        word[index] = 1'b1;
+    stored = longint'(word);
+    return 1'b1;
+  endfunction
+
   // INCOMING PLANES
 
   function automatic logic [PLANE_WIDTH-1:0] incoming_plane(

@@ -1467,9 +1467,56 @@ module hiz_tb;
     wait_drained();
   endtask
 
+  // Sets the records of a fresh address so that each tile's two stored planes give the
+  // differences asked for against one incoming plane, and offers the block with every tile
+  // covered.
+  task automatic directed_block(plane_t difference [TILES][2], logic [3:0] presence [TILES][2], string name, bit flat = 1'b0);
+    plane_t incoming;
+    plane_t stored [2];
+    longint low;
+    longint high;
+    logic [ADDR_WIDTH-1:0] addr;
+
+    // slopes small enough that one C suits every tile
+    incoming.a = flat ? 0 : spread(next_random(rng), 24);
+    incoming.b = flat ? 0 : spread(next_random(rng), 24);
+    low = COEF_MIN;
+    high = COEF_MAX;
+    for (int tile = 0; tile < TILES; tile++)
+      for (int index = 0; index < 2; index++) begin
+        longint offset;
+        offset = tile_origin(incoming, tile).c - incoming.c;
+        if (difference[tile][index].c - offset + COEF_MIN > low)
+          low = difference[tile][index].c - offset + COEF_MIN;
+        if (difference[tile][index].c - offset + COEF_MAX < high)
+          high = difference[tile][index].c - offset + COEF_MAX;
+      end
+    if (low > high) begin
+      fail($sformatf("%s of one block need more than the coefficient range", name));
+      return;
+    end
+    incoming.c = low + longint'(next_random(rng) % longint'(high - low + 1));
+
+    addr = fresh_address();
+    for (int tile = 0; tile < TILES; tile++) begin
+      plane_t origin;
+      origin = tile_origin(incoming, tile);
+      for (int index = 0; index < 2; index++) begin
+        stored[index].a = origin.a - difference[tile][index].a;
+        stored[index].b = origin.b - difference[tile][index].b;
+        stored[index].c = origin.c - difference[tile][index].c;
+        if (stored[index].a != clamp(stored[index].a) || stored[index].b != clamp(stored[index].b)
+            || stored[index].c != clamp(stored[index].c))
+          fail($sformatf("%s of tile %0d plane %0d give a stored plane out of range", name, tile, index));
+      end
+      direct_record(addr, tile, record_of(pack_plane(stored[0]), pack_plane(stored[1]), presence[tile][0], presence[tile][1],
+                                          STATE_COMPRESSED));
+    end
+    enqueue_plane(addr, 8'hFF, pack_plane(incoming));
+  endtask
+
   // Each tile of these blocks stores one carry pattern for y = 8, present in quads 2 and 3 where
-  // it is judged, and one for y = 4, present in quads 0 and 1, in a random plane order. The
-  // incoming plane is shared, and each stored plane is set to give its pattern's difference.
+  // it is judged, and one for y = 4, present in quads 0 and 1, in a random plane order.
   task automatic carry_chains();
     plane_t patterns [2][$];
     plane_t remaining [2][$];
@@ -1482,11 +1529,6 @@ module hiz_tb;
     while (remaining[0].size() > 0 || remaining[1].size() > 0) begin
       plane_t difference [TILES][2];
       logic [3:0] presence [TILES][2];
-      plane_t incoming;
-      plane_t stored [2];
-      longint low;
-      longint high;
-      logic [ADDR_WIDTH-1:0] addr;
 
       for (int tile = 0; tile < TILES; tile++) begin
         int first;
@@ -1505,56 +1547,263 @@ module hiz_tb;
           presence[tile][row ^ first] = (row == 0) ? 4'b0011 : 4'b1100;
         end
       end
+      directed_block(difference, presence, "carry patterns");
+    end
+  endtask
 
-      // slopes small enough that one C suits every tile
-      incoming.a = spread(next_random(rng), 24);
-      incoming.b = spread(next_random(rng), 24);
-      low = COEF_MIN;
-      high = COEF_MAX;
+  // COLUMN PATTERNS
+
+  // A side is the pair of quads west (0 and 2) or east (1 and 3) of x = 4. With B = 0 both rows
+  // of a side hold the same two corner values.
+  function automatic longint side_value(plane_t difference, int side, int corner);
+    return difference.c + longint'(4 * side + 4 * corner) * difference.a;
+  endfunction
+
+  // A carry pattern is judged on a side whose four corners have one sign, so that a flipped
+  // corner turns the quad ambiguous.
+  function automatic bit sharp_side(plane_t difference, int side);
+    longint west;
+    longint east;
+    west = side_value(difference, side, 0);
+    east = side_value(difference, side, 1);
+    return (west < 0 && east < 0) || (west > 0 && east > 0);
+  endfunction
+
+  // A level pattern puts a chosen value on one corner of a side, and a value of one sign on the
+  // other corners. Under LEQUAL and GREATER the quad's code then hangs on whether that corner is
+  // exactly 0.
+  function automatic plane_t level_pattern(int side, int column, longint value);
+    int other;
+    plane_t difference;
+    other = (column == 4 * side) ? 1 : 0;
+    do begin
+      longint slope;
+      int magnitude;
+      magnitude = random_range(0, 32);
+      slope = (longint'(1) <<< magnitude) + longint'(next_random(rng) % (64'd1 << magnitude));
+      if (chance(50))
+        slope = -slope;
+      difference = level_difference(column, value, slope);
+    end while (side_value(difference, side, other) == 0);
+    return difference;
+  endfunction
+
+  function automatic plane_t random_level(int side);
+    int column;
+    longint value;
+    column = 4 * side + 4 * random_range(0, 1);
+    case (random_range(0, 4))
+      0, 1: value = 0;
+      2: value = longint'(random_range(-3, 3));
+      default: value = (longint'(1) <<< random_range(0, 32)) * longint'(column == 0 ? 1 : column) * (chance(50) ? 1 : -1);
+    endcase
+    return level_pattern(side, column, value);
+  endfunction
+
+  // Fills the tiles of blocks from a west and an east list, in random pairs, until both lists
+  // are empty. Plane 0 takes the west pattern, and plane 1 when swap is 1. With swap at -1 each
+  // tile draws its own order.
+  task automatic side_blocks(plane_t remaining [2][$], int swap, string name);
+    while (remaining[0].size() > 0 || remaining[1].size() > 0) begin
+      plane_t difference [TILES][2];
+      logic [3:0] presence [TILES][2];
+
+      for (int tile = 0; tile < TILES; tile++) begin
+        int first;
+        first = (swap < 0) ? random_range(0, 1) : swap;
+        for (int side = 0; side < 2; side++) begin
+          plane_t pattern;
+          if (remaining[side].size() > 0) begin
+            int pick;
+            pick = random_range(0, remaining[side].size() - 1);
+            pattern = remaining[side][pick];
+            remaining[side].delete(pick);
+          end else begin
+            pattern = random_level(side);
+          end
+          difference[tile][side ^ first] = pattern;
+          presence[tile][side ^ first] = (side == 0) ? 4'b0101 : 4'b1010;
+        end
+      end
+      directed_block(difference, presence, name);
+    end
+  endtask
+
+  // The carry patterns of the corner columns, each on the side where it is sharp
+  task automatic column_chains();
+    plane_t remaining [2][$];
+    for (int position = 1; position <= 34; position++) begin
+      remaining[1].push_back(column_difference(4, position, 1'b0, next_random(rng)));
+      remaining[1].push_back(column_difference(8, position, 1'b0, next_random(rng)));
+      remaining[0].push_back(column_difference(4, position, 1'b1, next_random(rng)));
+      if (position <= 33)
+        remaining[1].push_back(column_difference(8, position, 1'b1, next_random(rng)));
+    end
+    for (int side = 0; side < 2; side++)
+      foreach (remaining[side][index])
+        if (!sharp_side(remaining[side][index], side))
+          fail($sformatf("column carry pattern %0d is not sharp on side %0d", index, side));
+    side_blocks(remaining, -1, "column patterns");
+  endtask
+
+  // Powers of two and 0 on each corner column, in the plane order that swap selects
+  task automatic level_chains(int swap);
+    plane_t remaining [2][$];
+    for (int power = 0; power <= 35; power++) begin
+      remaining[0].push_back(level_pattern(0, 0, longint'(1) <<< power));
+      if (power <= 33)
+        remaining[0].push_back(level_pattern(0, 4, longint'(4) <<< power));
+      if (power <= 32)
+        remaining[1].push_back(level_pattern(1, 8, longint'(8) <<< power));
+    end
+    for (int column = 0; column <= 8; column += 4)
+      remaining[column / 8].push_back(level_pattern(column / 8, column, 0));
+    side_blocks(remaining, swap, "level patterns");
+  endtask
+
+  // SLOPE STEPS
+
+  // Stored slopes of +-2^k against an incoming plane with no slope, and constant terms one unit
+  // apart, so that all nine corners of a plane have the sign of its slope differences. The carry
+  // in of each slope subtraction runs from bit 0 to bit k. For a positive stored slope it is
+  // killed there and every bit above propagates, so a carry passed over bit k turns the
+  // difference positive, and every corner past x = 0 or y = 0 with it.
+  function automatic longint slope_step(int power, int sign);
+    return longint'(sign) * (longint'(1) <<< power);
+  endfunction
+
+  task automatic slope_steps();
+    plane_t remaining [2][$];
+    for (int sign = -1; sign <= 1; sign += 2)
+      for (int power = 0; power < COEF_WIDTH; power++) begin
+        plane_t difference;
+        longint slope_a;
+        longint slope_b;
+        slope_a = slope_step(power, sign);
+        slope_b = slope_step(random_range(0, COEF_WIDTH - 2), sign);
+        if (slope_a != clamp(slope_a))
+          continue;
+        difference.a = -slope_a;
+        difference.b = -slope_b;
+        difference.c = -longint'(sign);
+        remaining[power % 2].push_back(difference);
+        difference.a = -slope_step(random_range(0, COEF_WIDTH - 2), sign);
+        difference.b = -slope_a;
+        remaining[(power + 1) % 2].push_back(difference);
+      end
+
+    while (remaining[0].size() > 0 || remaining[1].size() > 0) begin
+      plane_t difference [TILES][2];
+      logic [3:0] presence [TILES][2];
       for (int tile = 0; tile < TILES; tile++)
         for (int index = 0; index < 2; index++) begin
-          longint offset;
-          offset = tile_origin(incoming, tile).c - incoming.c;
-          if (difference[tile][index].c - offset + COEF_MIN > low)
-            low = difference[tile][index].c - offset + COEF_MIN;
-          if (difference[tile][index].c - offset + COEF_MAX < high)
-            high = difference[tile][index].c - offset + COEF_MAX;
+          if (remaining[index].size() > 0) begin
+            int pick;
+            pick = random_range(0, remaining[index].size() - 1);
+            difference[tile][index] = remaining[index][pick];
+            remaining[index].delete(pick);
+          end else begin
+            difference[tile][index].a = 0;
+            difference[tile][index].b = 0;
+            difference[tile][index].c = chance(50) ? 1 : -1;
+          end
+          presence[tile][index] = (index == 0) ? 4'b0011 : 4'b1100;
         end
+      directed_block(difference, presence, "slope steps", 1'b1);
+    end
+  endtask
+
+  // WIDE SLOPES
+
+  // Blocks on tile 0 alone, whose incoming slopes take the whole coefficient range, so that the
+  // tile offset leaves the constant term alone. Each stored plane differs in one slope, with a
+  // carry pattern of carry_stored, and its constant puts D = 0 on the corners at x = 4 (or
+  // y = 4). Any error in that slope difference then moves those corners off 0, which one of the
+  // compare functions sees. The quad judged against each plane has its two other corners at x = 0
+  // (or y = 0), where the slope does not count.
+  task automatic wide_slopes(int blocks);
+    repeat (blocks) begin
+      plane_t incoming;
+      plane_t stored [2];
+      logic [3:0] presence [2];
+      longint constant [2];
+      longint low;
+      longint high;
+      logic [ADDR_WIDTH-1:0] addr;
+
+      incoming.a = clamp(longint'(next_random(rng)) >>> (64 - COEF_WIDTH));
+      incoming.b = clamp(longint'(next_random(rng)) >>> (64 - COEF_WIDTH));
+      for (int index = 0; index < 2; index++) begin
+        bit along_y;
+        bit found;
+        along_y = chance(50);
+        stored[index] = incoming;
+        if (along_y)
+          found = carry_stored(incoming.b, next_random(rng), stored[index].b);
+        else
+          found = carry_stored(incoming.a, next_random(rng), stored[index].a);
+        if (!found)
+          fail("wide slope with no bit to generate a carry from");
+        constant[index] = -4 * (along_y ? incoming.b - stored[index].b : incoming.a - stored[index].a);
+        if (index == 0)
+          presence[index] = 4'b0001;
+        else
+          presence[index] = along_y ? 4'b0010 : 4'b0100;
+      end
+
+      low = COEF_MIN;
+      high = COEF_MAX;
+      for (int index = 0; index < 2; index++) begin
+        if (constant[index] + COEF_MIN > low)
+          low = constant[index] + COEF_MIN;
+        if (constant[index] + COEF_MAX < high)
+          high = constant[index] + COEF_MAX;
+      end
       if (low > high) begin
-        fail("carry patterns of one block need more than the coefficient range");
-        break;
+        fail("wide slopes of one block need more than the coefficient range");
+        continue;
       end
       incoming.c = low + longint'(next_random(rng) % longint'(high - low + 1));
+      for (int index = 0; index < 2; index++)
+        stored[index].c = incoming.c - constant[index];
 
       addr = fresh_address();
-      for (int tile = 0; tile < TILES; tile++) begin
-        plane_t origin;
-        origin = tile_origin(incoming, tile);
-        for (int index = 0; index < 2; index++) begin
-          stored[index].a = origin.a - difference[tile][index].a;
-          stored[index].b = origin.b - difference[tile][index].b;
-          stored[index].c = origin.c - difference[tile][index].c;
-          if (stored[index].a != clamp(stored[index].a) || stored[index].b != clamp(stored[index].b)
-              || stored[index].c != clamp(stored[index].c))
-            fail($sformatf("carry pattern of tile %0d plane %0d has a stored plane out of range", tile, index));
-        end
-        direct_record(addr, tile, record_of(pack_plane(stored[0]), pack_plane(stored[1]), presence[tile][0], presence[tile][1],
-                                            STATE_COMPRESSED));
-      end
-      enqueue_plane(addr, 8'hFF, pack_plane(incoming));
+      direct_record(addr, 0, record_of(pack_plane(stored[0]), pack_plane(stored[1]), presence[0], presence[1], STATE_COMPRESSED));
+      enqueue_plane(addr, 8'h01, pack_plane(incoming));
     end
+  endtask
+
+  // The directed blocks are taken before the random traffic behind them, which keeps its share
+  // of the run.
+  task automatic directed_patterns();
+    int unsigned last;
+    int waited;
+    carry_chains();
+    column_chains();
+    slope_steps();
+    wide_slopes(48);
+    if (apb_compare == COMPARE_LEQUAL || apb_compare == COMPARE_GREATER)
+      level_chains(apb_compare == COMPARE_GREATER);
+    last = accept_sequence + source_queue.size();
+    waited = 0;
+    while (accept_sequence < last && waited < 20000) begin
+      @(negedge clk_core);
+      waited++;
+    end
+    if (accept_sequence < last)
+      fail("directed blocks offered but not taken");
   endtask
 
   task automatic run_extremes();
     extreme = 1'b1;
     make_pool(32, 1'b0);
     res_ready_percent = 90;
-    carry_chains();
+    directed_patterns();
     traffic_on = 1'b1;
     wait_cycles(300);
     for (int compare = 1; compare < 5; compare++) begin
       check_write(REG_COMPARE, 32'(compare % 4));
-      carry_chains();
+      directed_patterns();
       wait_cycles(300);
     end
     wait_drained();
