@@ -121,7 +121,7 @@ Runs
 
 Each run is selected with ``+test=NAME`` and takes the core period from ``+period_ns``. The APB
 clock runs at 5 ns with an offset, so its edges drift across the core cycle. On the RTL at 18
-evaluators each run takes 2,100 to 5,700 core cycles and under 0.2 s, and all ten take about 1 s.
+evaluators each run takes 2,600 to 5,800 core cycles and under 0.2 s, and all ten take about 1 s.
 We ran all ten with seeds 1 to 8 at 18 and at 9 evaluators, and from random and all-ones initial
 states of the RTL, and all passed.
 
@@ -161,7 +161,11 @@ states of the RTL, and all passed.
    * - ``extremes``
      - Coefficients at -2^37 and 2^37 - 1, planes of all-highest against all-lowest
        coefficients, and zero differences at corners, under all compare functions. Under each
-       compare function, blocks with the carry patterns of the row adders (see Stimulus).
+       compare function, blocks with the carry patterns of the row adders and the corner
+       columns (see Stimulus), stored slopes of +-2^k against a flat incoming plane, and 48
+       blocks on tile 0 with wide incoming slopes whose stored slopes give carry chains in the
+       slope subtraction, with D = 0 on one corner column. Under LEQUAL and GREATER, 0 and
+       every power of two on each corner column, in both plane orders.
      - none
    * - ``core_reset``
      - A core reset alone in mid-traffic after a configuration change, with a block offered in
