@@ -19,7 +19,7 @@ SHARED_TCL := flow/scripts/load.tcl
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
 .PHONY: all ci ci-tile tile tile-synth tile-place tile-views tile-gplace tile-early tile-picture \
-        tile-stitch tile-cts tile-grt tile-route tile-final tile-scan-shift tile-scan-shift-broken tile-signoff \
+        tile-stitch tile-cts tile-grt tile-route tile-eco tile-final tile-scan-shift tile-scan-shift-broken tile-signoff \
         check-floorplan-final check-floorplan-chain-bad \
         check-floorplan check-floorplan-gplace check-floorplan-bad clean-tile FORCE
 FORCE:
@@ -72,6 +72,7 @@ tile-stitch: $(TILE)/4_1_scan_stitch.odb
 tile-cts: $(TILE)/4_2_cts.odb
 tile-grt: $(TILE)/5_1_grt.odb
 tile-route: $(TILE)/5_2_drt.odb
+tile-eco: $(TILE)/6_eco.odb
 tile-final: $(TILE)/7_final.gds
 tile-views: $(TILE_VIEW_FILES)
 
@@ -160,11 +161,20 @@ $(TILE_STAMPS)/5_2_drt: $(TILE_STAMPS)/5_1_grt FORCE
 $(TILE)/5_2_drt.odb: $(TILE_STAMPS)/5_2_drt $(TILE)/5_1_grt.odb
 	$(call openroad_stage,hiz_tile,5_2_drt,flow/scripts/detailed_route.tcl,$(TILE_ROUTE_THREADS),$(TILE_LAYERS))
 
+# POST-ROUTE ECO
+# Vt and power recovery on the routed tile, with its report in
+# reports/6_eco.txt. Only the nets of resized cells are routed again.
+$(TILE_STAMPS)/6_eco: $(TILE_STAMPS)/5_2_drt FORCE
+	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl scripts/vt_report.tcl $(TILE_SDC)
+
+$(TILE)/6_eco.odb: $(TILE_STAMPS)/6_eco $(TILE)/5_2_drt.odb
+	$(call openroad_stage,hiz_tile,6_eco,flow/scripts/eco.tcl,,$(TILE_LAYERS) ROUTE_THREADS=$(TILE_ROUTE_THREADS))
+
 # FILL, NETLIST AND PARASITICS
-$(TILE_STAMPS)/7_final: $(TILE_STAMPS)/5_2_drt FORCE
+$(TILE_STAMPS)/7_final: $(TILE_STAMPS)/6_eco FORCE
 	@$(STAMP) $@ $< $(SHARED_TCL) flow/scripts/final.tcl
 
-$(TILE)/7_final.odb: $(TILE_STAMPS)/7_final $(TILE)/5_2_drt.odb
+$(TILE)/7_final.odb: $(TILE_STAMPS)/7_final $(TILE)/6_eco.odb
 	$(call openroad_stage,hiz_tile,7_final,flow/scripts/final.tcl)
 
 # GDS
@@ -309,7 +319,7 @@ TOP_ENV := MACRO_LEFS="$(TOP_MACRO_LEFS)" \
 TOP_ORFS := $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/hiz/config.mk \
   WORK_HOME=$(CURDIR)/$(TOP)/orfs DONT_USE_CELLS="$(ASAP7_DONT_USE)" TILE_VIEWS=$(abspath $(TILE_VIEWS))
 
-.PHONY: top top-synth top-floorplan top-gplace top-place top-stitch top-cts top-grt top-route top-final \
+.PHONY: top top-synth top-floorplan top-gplace top-place top-stitch top-cts top-grt top-route top-eco top-final \
         top-gds views top-signoff top-early top-picture top-check-floorplan clean-top
 
 top: top-final views
@@ -321,6 +331,7 @@ top-stitch: $(TOP)/4_1_scan_stitch.odb
 top-cts: $(TOP)/4_2_cts.odb
 top-grt: $(TOP)/5_1_grt.odb
 top-route: $(TOP)/5_2_drt.odb
+top-eco: $(TOP)/6_eco.odb
 top-final: $(TOP)/7_final.gds
 top-gds: $(TOP)/7_final.gds
 
@@ -426,11 +437,25 @@ $(TOP_STAMPS)/5_2_drt: $(TOP_STAMPS)/5_1_grt FORCE
 $(TOP)/5_2_drt.odb: $(TOP_STAMPS)/5_2_drt $(TOP)/5_1_grt.odb
 	$(call top_stage,5_2_drt,flow/scripts/detailed_route.tcl,$(TOP_ROUTE_THREADS),$(TOP_LAYERS))
 
+# POST-ROUTE ECO
+# As for the tile. The top's leakage and power at TT need the tile's typical
+# view beside the SRAMs' own. Sizing is kept at the top only where it saves
+# 5% of the leakage left after the Vt swaps, because routing its nets again
+# costs about one pass of the detailed router over the top, near an hour.
+TOP_ECO_SIZING_MIN_SAVING := 0.05
+TOP_MACRO_LIBS_TT := $(TILE_VIEWS)/hiz_tile_tt.lib $(TOP_SRAM_LIBS)
+
+$(TOP_STAMPS)/6_eco: $(TOP_STAMPS)/5_2_drt $(TILE_VIEWS)/hiz_tile_tt.lib FORCE
+	@$(STAMP) $@ $< -t "$(TOP_LAYERS) $(TOP_ECO_SIZING_MIN_SAVING)" $(SHARED_TCL) flow/scripts/eco.tcl scripts/vt_report.tcl $(TOP_SDC) $(TILE_VIEWS)/hiz_tile_tt.lib
+
+$(TOP)/6_eco.odb: $(TOP_STAMPS)/6_eco $(TOP)/5_2_drt.odb
+	$(call top_stage,6_eco,flow/scripts/eco.tcl,,$(TOP_LAYERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_SIZING_MIN_SAVING=$(TOP_ECO_SIZING_MIN_SAVING) MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)")
+
 # FILL, NETLIST AND PARASITICS
-$(TOP_STAMPS)/7_final: $(TOP_STAMPS)/5_2_drt FORCE
+$(TOP_STAMPS)/7_final: $(TOP_STAMPS)/6_eco FORCE
 	@$(STAMP) $@ $< $(SHARED_TCL) flow/scripts/final.tcl $(TOP_SDC)
 
-$(TOP)/7_final.odb: $(TOP_STAMPS)/7_final $(TOP)/5_2_drt.odb
+$(TOP)/7_final.odb: $(TOP_STAMPS)/7_final $(TOP)/6_eco.odb
 	$(call top_stage,7_final,flow/scripts/final.tcl)
 
 # GDS
@@ -486,11 +511,12 @@ top-signoff: $(TOP)/7_final.gds $(TILE)/views/hiz_tile_tt.lib
 	signoff run signoff/hiz.toml $(SIGNOFF_FLAGS)
 
 # WHOLE SIGN-OFF
-# Every level is built to GDS and signed off, tile first, and then the
-# project's own checks run on the routed netlists, and the hand-off folder is
-# written last. Each step runs even when an earlier one fails, every failure
-# is listed at the end, and the target fails if any step did.
-SIGNOFF_STEPS := tile-signoff top-signoff views top-scan-shift top-scan-shift-broken \
+# Both levels are built to GDS and their views first, then each is signed
+# off, tile first, the project's own checks run on the routed netlists, and
+# the hand-off folder is written last. Each step runs even when an earlier one
+# fails, every failure is listed at the end, and the target fails if any step
+# did.
+SIGNOFF_STEPS := tile top tile-signoff top-signoff top-scan-shift top-scan-shift-broken \
   check-four-state check-vt check-clocks check-flat-timing handoff
 
 .PHONY: signoff

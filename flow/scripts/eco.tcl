@@ -1,39 +1,44 @@
-set ::env(FLOW_CORNERS) "SS FF"
+set ::env(FLOW_CORNERS) "SS FF TT"
 set folder [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/$::env(LEVEL)"}]
 read_db $folder/5_2_drt.odb
 source flow/scripts/load.tcl
 set build $folder
 set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
+file mkdir $build/reports
 
-# LAYERS
-set top_layer $::env(TOP_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-
-# PARASITICS OF THE ROUTED WIRES
-# Extraction rewrites the wires of every net and loses the router's patches,
-# so the routed database is extracted in a session of its own and this one
-# reads only the SPEF. A read without -corner would leave FF without wires.
-set spef $build/5_3_eco_routed.spef
-file delete $spef
-exec openroad -exit -no_init -threads 1 << [join [list \
-  "read_db $build/5_2_drt.odb" \
-  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
-  "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+proc progress {text} {
+  puts "eco: $text, [expr {[clock seconds] - $::started}] s"
 }
 
+# PARASITICS
+# Extraction rewrites the wires of every net and loses the router's patches,
+# so each database is extracted in a session of its own and this one reads
+# only the SPEF. A read without -corner would leave FF and TT without wires.
+proc read_extracted {database spef} {
+  file delete $spef
+  exec openroad -exit -no_init -threads 1 << [join [list \
+    "read_db $database" \
+    "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
+    "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
+  foreach corner {SS FF TT} {
+    read_spef -corner $corner $spef
+  }
+}
+
+read_extracted $build/5_2_drt.odb $build/5_2_drt.spef
+
 # FUNCTION AND SHIFT
-# Where the flow's SDC leaves the scan enable free, setup is repaired and
-# reported with it held low, as sign-off times function, and hold with it
-# free, so that the shift paths are covered too.
+# Where the flow's SDC leaves the scan enable free, setup is judged with it
+# held low, as in function, and hold with it free, so that the shift paths
+# count too.
 set scan_enable_free [info exists ::env(FLOW_SCAN_ENABLE_FREE)]
 
-proc hold_scan_enable {low} {
+proc scan_enable_low {low} {
   if {!$::scan_enable_free} {
     return
   }
@@ -44,174 +49,590 @@ proc hold_scan_enable {low} {
   }
 }
 
-proc report_slack {title} {
-  set lines [list $title [format "%-8s%14s%14s%14s%14s" corner "setup worst" "setup total" "hold worst" "hold total"]]
-  hold_scan_enable 1
-  foreach corner {SS FF} {
-    set setup($corner) [list [worst_slack -max -corner $corner] [total_negative_slack -max -corner $corner]]
-  }
-  set setup_endpoints [sta::endpoint_violation_count max]
-  hold_scan_enable 0
-  foreach corner {SS FF} {
-    lassign $setup($corner) setup_worst setup_total
-    lassign [list [worst_slack -min -corner $corner] [total_negative_slack -min -corner $corner]] hold_worst hold_total
-    lappend lines [format "%-8s%14.2f%14.2f%14.2f%14.2f" $corner $setup_worst $setup_total $hold_worst $hold_total]
-  }
-  lappend lines "endpoints missing setup $setup_endpoints, hold [sta::endpoint_violation_count min]" ""
-  set channel [open $::report a]
-  puts $channel [join $lines "\n"]
-  close $channel
-  puts [join $lines "\n"]
+# FIGURES
+# After many cell swaps in one session the timer's cache behind worst_slack
+# goes stale: on the tile it read about minus the arrival time at some
+# endpoints, while report_checks and a fresh session agreed on the true
+# figure. Every worst slack is therefore read after all arrivals are
+# invalidated.
+set standard_types {CORE CORE_TIEHIGH CORE_TIELOW}
+set typical [sta::find_scene TT]
+
+proc worst_setup {} {
+  scan_enable_low 1
+  sta::arrivals_invalid
+  set slack [worst_slack -max -corner SS]
+  scan_enable_low 0
+  return $slack
 }
 
-set report $build/reports/5_3_eco.txt
-close [open $report w]
-report_slack "routed, before the ECO (ps)"
-
-# STATE BEFORE REPAIR
-# The kit's Vt flavours of a cell differ only in the implant layer, so a Vt
-# swap leaves the cell and its wires in place.
-proc cell_state {inst} {
-  set footprint [regsub {_(R|L|SL)$} [[$inst getMaster] getName] {}]
-  return [list $footprint {*}[$inst getLocation] [$inst getOrient]]
+proc worst_hold {} {
+  sta::arrivals_invalid
+  return [worst_slack -min -corner FF]
 }
 
-proc net_pins {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    lappend pins i[$iterm getId]
+proc cell_leakage {} {
+  set leakage 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] in $::standard_types} {
+      set power [sta::instance_power [sta::find_instance [$inst getName]] $::typical]
+      set leakage [expr {$leakage + [lindex $power 2]}]
+    }
   }
-  foreach bterm [$net getBTerms] {
-    lappend pins b[$bterm getId]
-  }
-  return [lsort $pins]
+  return [expr {$leakage * 1e6}]
 }
+
+proc figures {} {
+  set result [dict create setup [worst_setup] hold [worst_hold]]
+  dict set result slew_violations [sta::max_slew_violation_count]
+  dict set result capacitance_violations [sta::max_capacitance_violation_count]
+  set counts [dict create SL 0 L 0 R 0]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in $::standard_types && [regexp {_ASAP7_75t_(SL|L|R)$} [$master getName] -> flavour]} {
+      dict incr counts $flavour
+    }
+  }
+  set total [tcl::mathop::+ {*}[dict values $counts]]
+  dict set result cells $total
+  foreach flavour {SL L R} {
+    dict set result share_$flavour [expr {100.0 * [dict get $counts $flavour] / $total}]
+  }
+  dict set result leakage [cell_leakage]
+  lassign [sta::design_power $::typical] internal switching design_leakage design_total
+  dict set result design_leakage [expr {$design_leakage * 1e6}]
+  dict set result power [expr {$design_total * 1e3}]
+  return $result
+}
+
+set before [figures]
+set setup_floor [dict get $before setup]
+set hold_floor [dict get $before hold]
+progress "before recovery $before"
 
 foreach inst [$block getInsts] {
-  set cell_before([$inst getName]) [cell_state $inst]
   set master_before([$inst getName]) [[$inst getMaster] getName]
 }
-foreach net [$block getNets] {
-  set pins_before([$net getName]) [net_pins $net]
-}
 
-# SETUP AND HOLD
-# On a routed block repair_timing estimates the nets that it changes on
-# global routes, which no longer match the pins since detailed routing, and
-# it stops with RSZ-0074. The wires are therefore detached while it runs, so
-# that it takes the block as placed and estimates only the nets it changes.
-# The SPEF, read again after the placement estimate, times all other nets.
-set wires [dict create]
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    $wire detach
-    dict set wires [$net getName] $wire
+# CANDIDATES
+# Clock buffers, clock gates and the trunk's cells drive the clock network
+# and stay as built, as do dont_touch cells.
+proc output_pins {inst} {
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend pins [sta::find_pin [$iterm getName]]
+    }
   }
-}
-estimate_parasitics -placement
-foreach corner {SS FF} {
-  read_spef -corner $corner $spef
+  return $pins
 }
 
-# Setup repair alone cannot mend the wires of several hundred microns from
-# the scan inputs into the far tiles, so wires over 300 um get repeaters
-# first. The margins cover the difference between this extraction and
-# sign-off's. Buffers are not removed, so that the route stage's hold
-# buffers stay.
-hold_scan_enable 1
-if {[worst_slack -max] < 0} {
-  repair_design -max_wire_length 300 -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal
-}
-hold_scan_enable 0
-if {[worst_slack -min] < 0} {
-  repair_timing -hold -hold_margin 5
-}
-
-# CHANGED CELLS
-array set changed {}
-set new_cells 0
-set vt_swaps 0
-set channel [open $build/reports/5_3_eco_cells.txt w]
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {![info exists cell_before($name)]} {
-    set changed($name) $inst
-    incr new_cells
-    puts $channel "$name new $master"
-  } elseif {$cell_before($name) ne [cell_state $inst]} {
-    set changed($name) $inst
-    puts $channel "$name $master_before($name) $master"
-  } elseif {$master_before($name) ne $master} {
-    incr vt_swaps
-    puts $channel "$name $master_before($name) $master"
+# A register's setup time follows its flavour, so its data inputs count
+# beside its outputs.
+proc timed_pins {inst} {
+  set pins [output_pins $inst]
+  if {[[$inst getMaster] isSequential]} {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ne "CLOCK"} {
+        lappend pins [sta::find_pin [$iterm getName]]
+      }
+    }
   }
+  return $pins
+}
+
+proc cell_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# A register's clock pin load differs by flavour, so a swap moves the clock
+# arrival of every sink on each clock net from the root to that register.
+# These are the register's clock neighbours. Port delays count from a
+# register chosen as reference, whose clock arrival moves every port path,
+# so its clock neighbours keep their flavour.
+proc clock_neighbours {inst} {
+  set names [dict create]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      dict set names [[$iterm getInst] getName] 1
+      if {![$iterm isOutputSignal]} continue
+      foreach input [[$iterm getInst] getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          lappend nets [$input getNet]
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set constraints [file join $build 6_eco_constraints.sdc]
+write_sdc $constraints
+set channel [open $constraints]
+set references [dict create]
+foreach {match pin} [regexp -all -inline {\-reference_pin \[get_pins \{([^\}]+)\}\]} [read $channel]] {
+  dict set references $pin 1
 }
 close $channel
-puts "[array size changed] cells new or resized, $new_cells of them new, and $vt_swaps Vt swaps"
-
-# LEGALIZATION
-# Every cell that the repair left alone is locked, so that only the new and
-# resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-  if {![info exists changed([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+file delete $constraints
+set kept [dict create]
+foreach pin [dict keys $references] {
+  foreach name [clock_neighbours [[sta::sta_to_db_pin [get_pins $pin]] getInst]] {
+    dict set kept $name 1
   }
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-# WIRES
-# The nets of new, resized and moved cells and the nets whose pins changed
-# lose their wires. Every other net takes its own wire back.
-set reroute [dict create]
-foreach name [array names changed] {
-  foreach iterm [$changed($name) getITerms] {
+# The cells between each data port and its first register, and those
+# registers, keep their flavour and size, so that the arcs at the ports stay
+# those of the routed block: the level above and its views were closed on
+# them. Clocks, resets and the scan enable and mode are not data ports.
+proc sequential_or_macro {inst} {
+  set master [$inst getMaster]
+  return [expr {[$master isSequential] || [$master isBlock]}]
+}
+
+proc port_cones {} {
+  set names [dict create]
+  set forward {}
+  set backward {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
+    if {[regexp {^(clk_|rst_|scan_en$|scan_mode$)} [$bterm getName]]} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+      lappend forward $net
+    } elseif {[$bterm getIoType] eq "OUTPUT"} {
+      lappend backward $net
+    }
+  }
+  set seen [dict create]
+  while {[llength $forward] > 0} {
+    set forward [lassign $forward net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      dict set names [$inst getName] 1
+      if {[sequential_or_macro $inst]} continue
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend forward [$output getNet]
+        }
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $backward] > 0} {
+    set backward [lassign $backward net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      dict set names [$inst getName] 1
+      if {[sequential_or_macro $inst]} continue
+      foreach input [$inst getITerms] {
+        set input_net [$input getNet]
+        if {[$input isInputSignal] && $input_net ne "NULL" && [$input_net getSigType] ni {CLOCK POWER GROUND}} {
+          lappend backward $input_net
+        }
+      }
+    }
+  }
+  return [dict keys $names]
+}
+
+set port_cells [port_cones]
+foreach name $port_cells {
+  dict set kept $name 1
+}
+progress "[llength $port_cells] cells on port paths kept as built"
+
+set candidates {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master getType] ni $standard_types || [$inst isDoNotTouch] || [dict exists $kept [$inst getName]]} continue
+  if {![regexp {_ASAP7_75t_(SL|L|R)$} [$master getName]]} continue
+  set clock_driver 0
+  foreach pin [output_pins $inst] {
+    if {[sta::is_clock $pin]} {
+      set clock_driver 1
+    }
+  }
+  if {!$clock_driver} {
+    lappend candidates $inst
+  }
+}
+
+# UNDO
+# A change that slipped past its own check, or one that shortened a path
+# from outside it, is undone on every path that ends below its floor: a
+# smaller input load speeds up its driver, a slower driver of a side input
+# raises the slew along the path, and a register moves the clock of its
+# clock neighbours. The first round undoes the path's own cells, the next
+# two also the loads of its nets, the clock neighbours of its cells and the
+# fan-in of their other inputs, one level deep and then three. The fourth
+# round undoes every register of the step and the last the whole step. Once
+# the nets are routed again only the flavour is undone, which moves no wire.
+# Slack is compared at the report's resolution of 0.01 ps.
+array set original {}
+
+# A cell's output slew is the worst over all its inputs, so the drivers of a
+# path cell's other inputs count too, up to the given depth of fan-in.
+proc changed_on_paths {path_ends depth} {
+  set names [dict create]
+  set fanin {}
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      dict set names [$inst getName] 1
+      if {$depth == 0} continue
+      lappend fanin $inst
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          foreach load [[$iterm getNet] getITerms] {
+            dict set names [[$load getInst] getName] 1
+          }
+        }
+      }
+      foreach name [clock_neighbours $inst] {
+        dict set names $name 1
+      }
+    }
+  }
+  for {set level 0} {$level < $depth} {incr level} {
+    set drivers {}
+    foreach inst $fanin {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach driver [$net getITerms] {
+          if {[$driver isOutputSignal] && ![dict exists $names [[$driver getInst] getName]]} {
+            dict set names [[$driver getInst] getName] 1
+            lappend drivers [$driver getInst]
+          }
+        }
+      }
+    }
+    set fanin $drivers
+  }
+  return [dict keys $names]
+}
+
+proc undo {table names flavour_only} {
+  upvar #0 $table targets
+  set count 0
+  foreach name $names {
+    if {![info exists targets($name)]} continue
+    set inst [$::block findInst $name]
+    set target $targets($name)
+    if {$flavour_only} {
+      regexp {_ASAP7_75t_(SL|L|R)$} $target -> flavour
+      set target [regsub {_(SL|L|R)$} [[$inst getMaster] getName] "_$flavour"]
+    }
+    if {$target ne [[$inst getMaster] getName]} {
+      $inst swapMaster [$::db findMaster $target]
+      incr count
+    }
+    if {$target eq $targets($name)} {
+      unset targets($name)
+    }
+    if {[info exists ::original($name)] && [[$inst getMaster] getName] eq $::original($name)} {
+      unset ::original($name)
+    }
+  }
+  return $count
+}
+
+# The paths are turned into cell names at once, because the next worst
+# slack invalidates them.
+proc restore_floors {step table flavour_only} {
+  upvar #0 $table targets
+  set total 0
+  foreach round {1 2 3 4 5} {
+    set depth [lindex {0 1 3 3 3} [expr {$round - 1}]]
+    set paths 0
+    set names {}
+    if {[worst_setup] < $::setup_floor - 0.005} {
+      scan_enable_low 1
+      set ends [find_timing_paths -path_delay max -corner SS \
+        -slack_max [expr {$::setup_floor - 0.005}] -group_path_count 100000 -endpoint_path_count 1]
+      incr paths [llength $ends]
+      lappend names {*}[changed_on_paths $ends $depth]
+      scan_enable_low 0
+    }
+    if {[worst_hold] < $::hold_floor - 0.005} {
+      set ends [find_timing_paths -path_delay min -corner FF \
+        -slack_max [expr {$::hold_floor - 0.005}] -group_path_count 100000 -endpoint_path_count 1]
+      incr paths [llength $ends]
+      lappend names {*}[changed_on_paths $ends $depth]
+    }
+    if {$paths == 0} {
+      break
+    }
+    if {$round == 4} {
+      set names {}
+      foreach name [array names targets] {
+        if {[[[$::block findInst $name] getMaster] isSequential]} {
+          lappend names $name
+        }
+      }
+    } elseif {$round == 5} {
+      set names [array names targets]
+    }
+    set count [undo $table $names $flavour_only]
+    incr total $count
+    progress "$step: $paths paths below the floors, $count cells put back"
+  }
+  return $total
+}
+
+# VT RECOVERY
+# Each cell in turn, from the most setup slack down, goes to RVT, or from
+# SLVT to LVT where RVT costs too much, and keeps the new flavour only if
+# the worst path through it stays at or above the setup floor. The flavours
+# share one layout, so no wire changes.
+scan_enable_low 1
+set order {}
+foreach inst $candidates {
+  if {[regexp {_ASAP7_75t_(SL|L)$} [[$inst getMaster] getName]]} {
+    lappend order [list $inst [cell_slack [timed_pins $inst]]]
+  }
+}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+  lassign $entry inst slack
+  if {$slack < $setup_floor} continue
+  set master [$inst getMaster]
+  regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour
+  set pins [timed_pins $inst]
+  foreach target [expr {$flavour eq "SL" ? {R L} : {R}}] {
+    $inst swapMaster [$db findMaster $base$target]
+    if {[cell_slack $pins] >= $setup_floor} {
+      set original([$inst getName]) [$master getName]
+      break
+    }
+    $inst swapMaster $master
+  }
+}
+scan_enable_low 0
+restore_floors "Vt recovery" original 0
+set vt_leakage [cell_leakage]
+progress "Vt recovery: [array size original] cells, leakage [format %.3f $vt_leakage] uW"
+
+# SIZING
+# Then each cell with no pin on a clock or dont_touch net is tried one drive
+# smaller in its flavour, where the smaller cell fits in the larger one's
+# place. Within a flavour the smaller cell also leaks less. A resized cell's nets are routed again, so it
+# keeps 10 ps above the setup floor for the new wires, and the slew at its
+# loads stays within three quarters of the limit.
+set sizing_margin 10.0
+set slew_share 0.75
+set slew_limit [sta::max_slew_check_limit]
+
+# Routing again after an ECO costs about one pass of the detailed router
+# over the whole block, however few nets changed, and the router also
+# reworks the neighbours of what it reads back as spacing errors. Sizing is
+# therefore kept only where it saves at least this share of the leakage
+# left after the Vt swaps.
+set sizing_min_saving [expr {[info exists ::env(ECO_SIZING_MIN_SAVING)] ? $::env(ECO_SIZING_MIN_SAVING) : 0.01}]
+
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
+
+# Fractional drives (xp, x1p) stay out, as in the flow's dont_use list.
+proc smaller_master {master} {
+  set name [$master getName]
+  if {[info exists ::smaller($name)]} {
+    return $::smaller($name)
+  }
+  set best NULL
+  if {[regexp {^([A-Z0-9]+)x[0-9]+f?(_ASAP7_75t_(SL|L|R))$} $name -> family suffix]} {
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set best_area 0
+    foreach lib [$::db getLibs] {
+      foreach other [$lib getMasters] {
+        if {![regexp "^${family}x\[0-9\]+f?${suffix}\$" [$other getName]]} continue
+        set other_area [expr {[$other getWidth] * [$other getHeight]}]
+        if {$other_area >= $area || $other_area <= $best_area || [$other getWidth] > [$master getWidth]} continue
+        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+        set best $other
+        set best_area $other_area
+      }
+    }
+  }
+  set ::smaller($name) $best
+  return $best
+}
+
+proc sizeable {inst} {
+  foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-      dict set reroute [$net getName] $net
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} {
+      return 0
+    }
+  }
+  return [expr {[smaller_master [$inst getMaster]] ne "NULL"}]
+}
+
+proc load_slew_ok {inst} {
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    foreach load [[$iterm getNet] getITerms] {
+      if {[get_property [sta::find_pin [$load getName]] slew_max] > $::slew_share * $::slew_limit} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
+
+scan_enable_low 1
+set order {}
+foreach inst $candidates {
+  if {[sizeable $inst]} {
+    lappend order [list $inst [cell_slack [timed_pins $inst]]]
+  }
+}
+array set presize {}
+foreach entry [lsort -real -decreasing -index 1 $order] {
+  lassign $entry inst slack
+  if {$slack < $setup_floor + $sizing_margin} continue
+  set master [$inst getMaster]
+  $inst swapMaster [smaller_master $master]
+  if {[cell_slack [timed_pins $inst]] >= $setup_floor + $sizing_margin && [load_slew_ok $inst]} {
+    if {![info exists original([$inst getName])]} {
+      set original([$inst getName]) [$master getName]
+    }
+    set presize([$inst getName]) [$master getName]
+  } else {
+    $inst swapMaster $master
+  }
+}
+scan_enable_low 0
+restore_floors "sizing" presize 0
+
+# Sizing must leave no new slew or capacitance violation. Fanout does not
+# change.
+sta::arrivals_invalid
+if {[sta::max_slew_violation_count] > [dict get $before slew_violations]
+    || [sta::max_capacitance_violation_count] > [dict get $before capacitance_violations]} {
+  progress "sizing: new slew or capacitance violations, [undo presize [array names presize] 0] cells put back"
+}
+
+set sizing_saving [expr {$vt_leakage - [cell_leakage]}]
+set sizing_note ""
+if {$sizing_saving < $sizing_min_saving * $vt_leakage} {
+  set count [undo presize [array names presize] 0]
+  if {$count > 0} {
+    set sizing_note [format "sizing of %d cells would save %.3f uW (%.2f%%), less than %.0f%%, and was undone" \
+      $count $sizing_saving [expr {100.0 * $sizing_saving / $vt_leakage}] [expr {100.0 * $sizing_min_saving}]]
+    progress $sizing_note
+  }
+}
+
+# CHANGES
+proc changes {} {
+  set vt_swaps [dict create]
+  set resized {}
+  set added {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {![info exists ::master_before($name)]} {
+      lappend added $name
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $::master_before($name) -> cell_before flavour_before]} continue
+    regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master -> cell flavour
+    if {$cell ne $cell_before} {
+      lappend resized $name
+    }
+    if {$flavour ne $flavour_before} {
+      dict incr vt_swaps "$flavour_before to $flavour"
+    }
+  }
+  return [list $vt_swaps $resized $added]
+}
+
+lassign [changes] vt_swaps resized added
+set moving [dict create]
+foreach name [concat $resized $added] {
+  dict set moving $name 1
+}
+
+# PLACEMENT
+# Every cell that kept its size is locked, so that only resized and new
+# cells can move.
+set reroute [dict create]
+if {[dict size $moving] > 0} {
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach name [dict keys $moving] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        dict set reroute [$net getName] $net
+      }
     }
   }
 }
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {![$net isSpecial] && (![info exists pins_before($name)] || $pins_before($name) ne [net_pins $net])} {
-    dict set reroute $name $net
-  }
-}
-dict for {name wire} $wires {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    $wire attach $net
-  }
-  if {$net eq "NULL" || [dict exists $reroute $name]} {
-    odb::dbWire_destroy $wire
-  }
-}
-set channel [open $build/reports/5_3_eco_nets.txt w]
-puts $channel [join [lsort [dict keys $reroute]] "\n"]
-close $channel
-puts "[dict size $reroute] nets to route again"
 
 # ROUTE
-# The global router routes only the nets without wires, around all others.
-# The detailed router runs on ROUTE_THREADS where it is given. On a routed
-# block it can stop with DRT-1231 at a pin of a net that the ECO did not
-# touch. That net's wires are then removed as well and it runs again.
+# Only the nets of resized and new cells lose their wires. The global router
+# routes them around all others, and the detailed router leaves every net
+# that has wires in its first passes. On a routed block it can stop with
+# DRT-1231 at a pin of a net that the ECO did not touch: that net then loses
+# its wires too and it runs again.
 set violations 0
+set antennas_before 0
+set antennas_after 0
 if {[dict size $reroute] > 0} {
-  global_route -congestion_report_file $build/reports/5_3_eco_congestion.rpt -verbose
+  set antennas_before [check_antennas]
+  dict for {name net} $reroute {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
   if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
   }
-  set route [list detailed_route -output_drc $build/reports/5_3_eco_violations.rpt -verbose 1]
+  set route [list detailed_route -output_drc $build/reports/6_eco_violations.rpt -verbose 1]
   for {set attempt 1} {1} {incr attempt} {
     set route_log ""
     if {![catch {tee -variable route_log $route} message]} {
@@ -221,30 +642,123 @@ if {[dict size $reroute] > 0} {
       error $message
     }
     set net [[$block findITerm $pin] getNet]
-    puts "router found no access to $pin, routing [$net getName] again"
+    progress "router found no access to $pin, routing [$net getName] again"
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
     dict set reroute [$net getName] $net
   }
   set violations [detailed_route_num_drvs]
+  set antennas_after [check_antennas -report_file $build/reports/6_eco_antennas.rpt]
+  progress "routed [dict size $reroute] nets, $violations violations"
 }
-puts "router violations $violations"
-check_antennas -report_file $build/reports/5_3_eco_antennas.rpt
-
-write_db $build/5_3_eco.odb
-
-# REPORTS
-# The database is written before extraction, which rewrites the wires.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/5_3_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $build/5_3_eco.spef
-}
-report_slack "after the ECO (ps)"
-set channel [open $report a]
-puts $channel "cells new $new_cells, resized [expr {[array size changed] - $new_cells}], Vt swapped $vt_swaps"
-puts $channel "nets routed again [dict size $reroute]"
-puts $channel "router violations $violations"
+set channel [open $build/reports/6_eco_nets.txt w]
+puts $channel [join [lsort [dict keys $reroute]] "\n"]
 close $channel
-report_design_area
+
+write_db $build/6_eco.odb
+
+# FIGURES AFTER
+# A net routed again, or a neighbour that the router moved, can take a path
+# below its floor. Such a path gets its cells' old flavours back, which moves
+# no wire, so the extraction still holds and the database is written again.
+read_extracted $build/6_eco.odb $build/6_eco.spef
+if {[dict size $reroute] > 0 && [restore_floors "after routing" original 1] > 0} {
+  write_db $build/6_eco.odb
+}
+set after [figures]
+progress "after recovery $after"
+
+lassign [changes] vt_swaps resized added
+set channel [open $build/reports/6_eco_cells.txt w]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)]} {
+    puts $channel "$name new [[$inst getMaster] getName]"
+  } elseif {$master_before($name) ne [[$inst getMaster] getName]} {
+    puts $channel "$name $master_before($name) [[$inst getMaster] getName]"
+  }
+}
+close $channel
+
+# REPORT
+set lines [list [format "%-32s%12s%12s" "" before after]]
+foreach {key title digits} {
+  setup "setup SS, function (ps)" 2
+  hold "hold FF, scan enable free (ps)" 2
+  share_SL "SLVT share (%)" 1
+  share_L "LVT share (%)" 1
+  share_R "RVT share (%)" 1
+  leakage "leakage TT, std cells (uW)" 3
+  design_leakage "leakage TT, block (uW)" 3
+  power "total power TT (mW)" 3
+  slew_violations "slew violations" 0
+  capacitance_violations "capacitance violations" 0
+} {
+  lappend lines [format "%-32s%12.${digits}f%12.${digits}f" $title [dict get $before $key] [dict get $after $key]]
+}
+lappend lines "" "standard cells: [dict get $after cells]"
+set swap_total 0
+dict for {pair count} $vt_swaps {
+  lappend lines "Vt swapped $pair: $count"
+  incr swap_total $count
+}
+lappend lines "Vt swapped in all: $swap_total" "resized: [llength $resized]" "added: [llength $added]"
+if {$sizing_note ne ""} {
+  lappend lines "note: $sizing_note"
+}
+if {[dict size $reroute] > 0} {
+  lappend lines "nets routed again: [dict size $reroute]" "router violations: $violations" \
+    "antenna violations: $antennas_before before, $antennas_after after"
+} else {
+  lappend lines "nets routed again: none, so the router did not run"
+}
+lappend lines "runtime: [expr {[clock seconds] - $started}] s"
+
+# VT REPORT
+# The lines of scripts/vt_report.tcl for the routed database before recovery
+# and then for the recovered one, in that order, as the hand-off's Vt report
+# reads them.
+set failures {}
+set ::env(VT_LEVEL) $level
+set ::env(VT_ENFORCE) 0
+foreach {database when} [list $build/5_2_drt.odb "before recovery" $build/6_eco.odb "after recovery"] {
+  set ::env(VT_DB) $database
+  if {[catch {exec openroad -exit -no_init -threads 1 scripts/vt_report.tcl 2>@1} output]} {
+    lappend failures "the Vt report of $database failed"
+  }
+  lappend lines "" "Vt report of [file tail $database], $when:"
+  foreach line [split $output "\n"] {
+    if {[regexp {^vt_report } $line]} {
+      lappend lines $line
+    }
+  }
+}
+
+# VERDICT
+if {$violations > 0} {
+  lappend failures "$violations router violations"
+}
+if {$antennas_after > $antennas_before} {
+  lappend failures "antenna violations rose from $antennas_before to $antennas_after"
+}
+if {[dict get $after setup] < $setup_floor - 0.005} {
+  lappend failures [format "setup %.2f ps, below %.2f ps before recovery" [dict get $after setup] $setup_floor]
+}
+if {[dict get $after hold] < $hold_floor - 0.005} {
+  lappend failures [format "hold %.2f ps, below %.2f ps before recovery" [dict get $after hold] $hold_floor]
+}
+foreach key {slew_violations capacitance_violations} {
+  if {[dict get $after $key] > [dict get $before $key]} {
+    lappend failures "[string map {_ " "} $key] rose from [dict get $before $key] to [dict get $after $key]"
+  }
+}
+lappend lines "" [expr {[llength $failures] == 0 ? "eco: PASS" : "eco: FAIL ([join $failures {; }])"}]
+
+set channel [open $build/reports/6_eco.txt w]
+puts $channel [join $lines "\n"]
+close $channel
+puts [join $lines "\n"]
+if {[llength $failures] > 0} {
+  exit 1
+}

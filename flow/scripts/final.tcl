@@ -1,5 +1,5 @@
 set ::env(FLOW_CORNERS) "SS FF"
-read_db build/$::env(LEVEL)/5_2_drt.odb
+read_db build/$::env(LEVEL)/6_eco.odb
 source flow/scripts/load.tcl
 
 # FILL
