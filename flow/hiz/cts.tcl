@@ -545,14 +545,18 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 # Some thousands of endpoints miss hold after the tree, more than the default
-# cap of a fifth of the cells allows. Hold also takes the kit's two smaller
-# delay cells, which the list of cells left out bars with the other xp cells.
+# cap of a fifth of the cells allows. A hold buffer goes in only where the
+# setup slack at its loads stays above the setup repair's margin: with no
+# margin, the first build with the delay cells below ended global route
+# 3.85 ps short of setup at an SRAM's write data. Hold also takes the kit's
+# two smaller delay cells, which the list of cells left out bars with the
+# other xp cells.
 # One gives the delay of two or three of the smallest buffers. HB3xp67 and
 # HB4xp67 are left out, because at SS they cost over 100 ps: on a trial route
 # they put the plane broadcast to tile 7 20 ps short of setup.
 set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $hold_delay_cells
 detailed_placement
 optimize_mirroring

@@ -41,7 +41,8 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_case_analysis [get_ports scan_en]
 unset_dont_use $hold_delay_cells
-repair_timing -hold -hold_margin 12 -max_buffer_percent 40
+# As after the tree, a hold buffer keeps the setup margin at its loads.
+repair_timing -hold -hold_margin 12 -setup_margin 15 -max_buffer_percent 40
 set_dont_use $hold_delay_cells
 global_route -start_incremental
 detailed_placement
