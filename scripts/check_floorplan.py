@@ -103,6 +103,23 @@ def scan_flop(inst):
     return inst.getMaster().getName().startswith("SDF")
 
 
+# Before stitching each flop's SI is tied to its own QN, and placement can
+# buffer that loop.
+def scan_source(flop):
+    net = flop.findITerm("SI").getNet()
+    while net is not None:
+        driver = next((iterm for iterm in net.getITerms() if iterm.isOutputSignal()), None)
+        if driver is None:
+            return None
+        inst = driver.getInst()
+        if scan_flop(inst):
+            return inst.getName()
+        if not inst.getMaster().getName().startswith(("BUF", "INV", "HB")):
+            return None
+        net = inst.findITerm("A").getNet()
+    return None
+
+
 def chains(block, max_flops):
     flops = [inst for inst in block.getInsts() if scan_flop(inst)]
     ports = []
@@ -110,7 +127,7 @@ def chains(block, max_flops):
         ports.append(len(ports))
     if not ports:
         return ["no scan_in ports"], "%d scan flops" % len(flops)
-    if all(flop.findITerm("SI").getNet() == flop.findITerm("QN").getNet() for flop in flops):
+    if all(scan_source(flop) == flop.getName() for flop in flops):
         per_chain = -(-len(flops) // len(ports))
         failures = ["%d flops a chain, more than %d" % (per_chain, max_flops)] if per_chain > max_flops else []
         return failures, "not stitched, %d scan ports for %d flops" % (len(ports), len(flops))
