@@ -204,6 +204,11 @@ foreach pin [dict keys $references] {
 # registers, keep their flavour and size, so that the arcs at the ports stay
 # those of the routed block: the level above and its views were closed on
 # them. Clocks, resets and the scan enable and mode are not data ports.
+# Likewise for the cells that drive a macro's inputs. A tile's view times its
+# inputs against a clock tree path that differs from the flat tree, so the
+# recovery can't see what flat timing will: on the release build, swaps on
+# the reset into tile 7 took flat setup at SS to -12.4 ps while the top's
+# own timing kept +14.8 ps.
 proc sequential_or_macro {inst} {
   set master [$inst getMaster]
   return [expr {[$master isSequential] || [$master isBlock]}]
@@ -221,6 +226,15 @@ proc port_cones {} {
       lappend forward $net
     } elseif {[$bterm getIoType] eq "OUTPUT"} {
       lappend backward $net
+    }
+  }
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && [$net getSigType] ni {CLOCK POWER GROUND}} {
+        lappend backward $net
+      }
     }
   }
   set seen [dict create]
@@ -265,7 +279,7 @@ set port_cells [port_cones]
 foreach name $port_cells {
   dict set kept $name 1
 }
-progress "[llength $port_cells] cells on port paths kept as built"
+progress "[llength $port_cells] cells on port and macro input paths kept as built"
 
 set candidates {}
 foreach inst [$block getInsts] {
