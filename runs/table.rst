@@ -137,6 +137,96 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - n/a
      - n/a
      - n/a
+   * - `2026-12-21-hiz-hold-buffers`_
+     - hiz
+     - 5_1_grt, scan order by leaf only (trial)
+     - -0.18
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-21-hiz-hold-buffers`_
+     - hiz
+     - 5_1_grt, HB1 to HB4 delay cells (trial)
+     - -20.54
+     - not kept
+     - not kept
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-21-hiz-hold-buffers`_
+     - hiz
+     - 5_1_grt, scan order by leaf, HB1 and HB2 (trial)
+     - 0 (worst +0.14)
+     - 0
+     - +9.98
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-21-vt-recovery`_
+     - hiz_tile
+     - 6_eco, Vt recovery (ECO report, flow constraints)
+     - 0 (worst +14.50)
+     - 0
+     - +10.64
+     - 0
+     - 0
+     - 1638 (67%)
+   * - `2026-12-21-vt-recovery`_
+     - hiz
+     - 6_eco, Vt recovery (ECO report, flow constraints)
+     - 0 (worst +21.79)
+     - 0
+     - +5.93
+     - 0
+     - 0
+     - 48639 (55%)
+   * - `2026-12-21-release-1.0`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, clean checkout
+     - 0 (worst +16.3)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1638 (67%)
+   * - `2026-12-21-release-1.0`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, release bars, clean checkout
+     - 0 (worst +14.8)
+     - 0
+     - +2.0
+     - 0
+     - 0
+     - 48639 (55%)
+   * - `2026-12-21-repeatable-flow`_
+     - hiz_tile
+     - 7_final, second clean checkout, byte-identical to the release
+     - 0 (worst +16.3)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1638 (67%)
+   * - `2026-12-21-repeatable-flow`_
+     - hiz
+     - 7_final, second clean checkout, sign-off slack and routing only
+     - 0 (worst +7.9)
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 48639 (55%)
+   * - `2026-12-21-hiz-power-by-part`_
+     - hiz
+     - power check of the release run, by part
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -148,3 +238,8 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-21-hiz-second-route: 2026-12-21-hiz-second-route.rst
 .. _2026-12-20-hiz-power-grid: 2026-12-20-hiz-power-grid.rst
 .. _2026-12-21-hiz-third-route: 2026-12-21-hiz-third-route.rst
+.. _2026-12-21-repeatable-flow: 2026-12-21-repeatable-flow.rst
+.. _2026-12-21-hiz-hold-buffers: 2026-12-21-hiz-hold-buffers.rst
+.. _2026-12-21-vt-recovery: 2026-12-21-vt-recovery.rst
+.. _2026-12-21-hiz-power-by-part: 2026-12-21-hiz-power-by-part.rst
+.. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
