@@ -7,8 +7,8 @@ section Outlines at RTL freeze). It contains eight hardened tester tiles and ele
 It has 724 signal pins on its west, east and north edges, with the core clock at the southwest
 corner. Signals use M1 to M7, and the supply pins are the block's M9 straps.
 
-Unless a figure says otherwise, it comes from the release 1.0 build of both levels, which is signed
-off (run record *Release 1.0*). The pin positions, supply straps and timing at the pins were read
+Unless a figure says otherwise, it comes from the release build of both levels, which gives
+SIGNOFF PASS at both (run record *Release 1.0*). The pin positions, supply straps and timing at the pins were read
 from that build's hand-off views by ``make handoff-read``.
 
 Pins

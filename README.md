@@ -31,15 +31,16 @@ What is closed:
   427.68 x 213.84 um for the top, within the die_area_um2 goals of 2,705 and 91,456 um2.
 - The replay and fill protocol, model-checked in Murphi before its RTL (`make model`).
 - The whole RTL of both levels and a self-checking testbench with a bit-exact reference model.
-  The release bars are met at both levels: lines and branches at 100%, every drawn mutant caught,
-  and the control bar.
+  The release bars are met at both levels: lines and branches at 100% and the mutant bars, with
+  one control mutant of the tile surviving that no test at its ports can tell apart (run record
+  *Release 1.0*).
 - The tile's flow repeats exactly: two clean checkouts in different folders give byte-identical
   netlists, databases, GDS and views at every stage (run record *Repeatable flow*).
 - Hold repair at the top with each chain re-walked by clock leaf after the tree, the kit's two
   smaller delay cells, and the setup repair's margin kept at each buffer's loads: 2,483 hold
   buffers against 5,881 before (run record *hiz: hold buffers by class*).
 - The post-route ECO stage at both levels, with Vt and power recovery (run record *Vt and power
-  recovery at both levels*).
+  recovery at both levels*). Its fix for paths into the tiles is open, as below.
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back as an integrator would read it.
 
@@ -55,8 +56,8 @@ What is open:
   tree stage on and needs a new build and sign-off of the top in two clones, which this release
   does not include.
 
-Figures come from the release build of 9e5d6af unless a row names another run. `runs/table.rst` lists every run
-and `runs/signoff.csv` holds the release run's sign-off figures.
+Figures come from the release build of 9e5d6af unless a row names another run. `runs/table.rst`
+lists every run and `runs/signoff.csv` holds that build's sign-off figures.
 
 ## Targets and results
 
