@@ -329,14 +329,23 @@ foreach net $gate_nets {
       [sta_pins [tree_sinks [[$inst findITerm GCLK] getNet]]] 0.0]
   }
 }
-foreach column [array names tile_pin] {
+# Groups go in a fixed order: by column, and the SRAM buffers by the name of
+# their SRAM. The array of SRAM buffers is keyed by database handles, whose
+# text is an address, so its own order changes from one run to the next and
+# with it the order in which delay buffers are inserted and named.
+foreach column [lsort -integer [array names tile_pin]] {
   set pins [sta_pins [list $tile_pin($column)]]
   lappend groups [list tile_$column $pins $pins [expr {-$tile_tree}]]
 }
+set sram_nets {}
 foreach inst [array names sram_buffer] {
-  set buffer [[$sram_buffer($inst) getFirstOutput] getInst]
+  lappend sram_nets [list [$inst getName] $sram_buffer($inst)]
+}
+foreach entry [lsort -index 0 $sram_nets] {
+  set net [lindex $entry 1]
+  set buffer [[$net getFirstOutput] getInst]
   lappend groups [list [$buffer getName] [sta_pins [list [$buffer findITerm A]]] \
-    [sta_pins [tree_sinks $sram_buffer($inst)]] -30.0]
+    [sta_pins [tree_sinks $net]] -30.0]
 }
 
 set target 0.0
