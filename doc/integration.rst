@@ -7,9 +7,10 @@ section Outlines at RTL freeze). It contains eight hardened tester tiles and ele
 It has 724 signal pins on its west, east and north edges, with the core clock at the southwest
 corner. Signals use M1 to M7, and the supply pins are the block's M9 straps.
 
-Unless a figure says otherwise, it comes from the release build of both levels, which gives
-SIGNOFF PASS at both (run record *Release 1.0*). The pin positions, supply straps and timing at the pins were read
-from that build's hand-off views by ``make handoff-read``.
+Unless a figure says otherwise, it comes from the release run of commit 680b2fc (run record
+*Release 1.0*), which gives SIGNOFF PASS for the tile and misses one check at the top (section
+Status). The pin positions, supply straps and timing at the pins were read from that build's
+hand-off views by ``make handoff-read``.
 
 Pins
 ----
@@ -60,9 +61,9 @@ North    fills ``fill_*``                      258    clk_core     470 ps
 =======  ====================================  =====  ===========  ==========================
 
 The budgets count from the mean arrival of the clock at the block's 817 port registers, not from
-its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 442.3 ps
-after the edge at ``clk_core`` at SS, 346.6 ps at TT and 291.4 ps at FF. At SS every port
-register is within 15.0 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
+its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 443.3 ps
+after the edge at ``clk_core`` at SS, 347.5 ps at TT and 292.3 ps at FF. At SS every port
+register is within 15.6 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
 exactly these budgets. Where a neighbour's registers are clocked earlier or later, the budget on
 its side moves by the difference.
 
@@ -75,9 +76,9 @@ the following for the result codes and the block input's plane:
 ===============================================  ====================  ====================
 Figure at the pins (4 fF on each output)         SS                    FF
 ===============================================  ====================  ====================
-``clk_core`` to ``res_code``, 64 of 64 bits      606.4 to 683.8 ps     367.1 to 407.1 ps
-Setup at ``blk_plane``, 114 of 114 bits          -231.1 to -124.4 ps   -196.0 to -149.0 ps
-Hold at ``blk_plane``, 114 of 114 bits           184.6 to 292.5 ps     180.7 to 227.0 ps
+``clk_core`` to ``res_code``, 64 of 64 bits      608.7 to 690.2 ps     368.5 to 407.1 ps
+Setup at ``blk_plane``, 114 of 114 bits          -232.3 to -129.5 ps   -198.4 to -152.4 ps
+Hold at ``blk_plane``, 114 of 114 bits           191.0 to 293.5 ps     184.4 to 229.7 ps
 ===============================================  ====================  ====================
 
 A setup figure below zero lets the data arrive that long after the edge at the pin, because the
@@ -92,25 +93,25 @@ Clock
 ``clk_core`` (943 ps) enters at the southwest corner pin from the shader engine's spine. From that
 pin the block's own tree must reach every register and SRAM clock pin of both levels within
 595 ps, with at most 100 ps of skew, to match the neighbouring raster blocks on the same spine. On
-the release build the clock report gives:
+the release run the clock report gives:
 
 =========================================  ========  ========  ========
 Figure (ps)                                SS        TT        FF
 =========================================  ========  ========  ========
-Insertion, latest sink                     505.7     389.9     327.5
-Skew over both levels                      83.4      56.0      45.0
-Port registers, mean arrival               442.3     346.6     291.4
-Port registers, farthest from the mean     15.0      13.5      13.9
+Insertion, latest sink                     506.0     390.3     330.0
+Skew over both levels                      82.8      55.5      46.3
+Port registers, mean arrival               443.3     347.5     292.3
+Port registers, farthest from the mean     15.6      14.7      15.2
 =========================================  ========  ========  ========
 
-At SS the tile copies' clock pins are reached at 258.8 to 281.6 ps, the tile flops at 398.8 to
-505.7 ps, the top's registers at 391.6 to 493.1 ps and the SRAM clock pins at 361.7 to 443.2 ps.
+At SS the tile copies' clock pins are reached at 259.2 to 281.8 ps, the tile flops at 399.5 to
+506.0 ps, the top's registers at 393.1 to 495.5 ps and the SRAM clock pins at 362.5 to 447.1 ps.
 The tree is the designed trunk of the floorplan note, section Clock. The chip's spine only has to
 deliver the edge at the corner pin, and the neighbours must plan for the block's insertion above
 when they balance their own trees.
 
-Each Liberty view also carries a clock tree path at ``clk_core`` (min 375.1 ps and max 278.8 ps
-at SS, min 253.2 ps and max 308.7 ps at FF). These figures do not match the clock report, and at
+Each Liberty view also carries a clock tree path at ``clk_core`` (min 375.8 ps and max 279.1 ps
+at SS, min 254.1 ps and max 311.1 ps at FF). These figures do not match the clock report, and at
 SS the maximum is below the minimum. A tool that balances the chip's tree on them would place the
 block's registers wrongly, so the chip's tree must be balanced on the clock report's figures. With
 an ideal clock at the chip level, OpenSTA also subtracts the clock tree path from every arc, so the
@@ -153,7 +154,7 @@ The SRAMs are taken at 8 mW for each of the eight 256x256 banks and 2 mW for eac
 64x64 register files, 70 mW for each block and 560 mW for the eight blocks of a GPU. Sign-off
 measures the cells' power on the final netlist at the typical corner, with the activity of the
 testbench's sustained workload. A tile's cells draw 4.39 mW there, and the top's own cells
-16.9 mW. Sign-off's total for the block, 166.3 mW, adds the stated 70 mW to the SRAMs' own 44.2 mW
+17.2 mW. Sign-off's total for the block, 166.5 mW, adds the stated 70 mW to the SRAMs' own 44.2 mW
 from their Liberty views. With the stated figures alone the block draws about 122 mW.
 
 The cells are held to at most 35% SLVT and at least 30% RVT at every level. Both levels close
@@ -165,8 +166,8 @@ Level       Build             SLVT, LVT, RVT                       Leakage at TT
 ==========  ================  ===================================  ================
 hiz_tile    before recovery   12.5%, 18.9%, 68.6%                  19.60 uW
 hiz_tile    after recovery    0.1%, 11.4%, 88.5%                   4.74 uW
-hiz         before recovery   6.4%, 39.8%, 53.8%                   41.35 uW
-hiz         after recovery    1.9%, 12.7%, 85.4%                   16.26 uW
+hiz         before recovery   6.4%, 39.8%, 53.8%                   41.28 uW
+hiz         after recovery    3.5%, 26.4%, 70.2%                   24.86 uW
 ==========  ================  ===================================  ================
 
 Resets
@@ -303,23 +304,25 @@ places the abstract on a floorplan and times the pins. It fails if any output la
 clock-to-output arc or any ``blk_plane`` bit its setup and hold checks. ``make handoff-read-bad``
 shows that it rejects a copy of the slow view whose ``res_code`` arcs have been removed.
 
-The release hand-off's commit and checksums are in its ``MANIFEST`` (run record *Release 1.0*).
+The release run's hand-off came from commit 680b2fc with a clean working tree; its checksums are
+in its ``MANIFEST`` (run record *Release 1.0*).
 
 Status
 ------
 
-Both levels give SIGNOFF PASS under the release bars. The tile's whole sign-off run gives +16.3 ps
-of setup at SS and +10.6 ps of hold at FF, and the top's +14.8 ps of setup at SS and +2.0 ps of hold
-at FF. The block is not yet signed off, because flat timing over both levels misses setup at SS in
-function by 12.4 ps, on the reset from the core reset synchronizer into tile 7. The Vt recovery had
-moved cells on that path to RVT, and the flow's fix keeps the cells that drive a tile's inputs at
-their routed flavour. Our own checks on the top give:
+The tile gives SIGNOFF PASS under the release bars, with +16.3 ps of setup at SS and +10.6 ps of
+hold at FF. The top gives +8.8 ps of setup at SS and +3.5 ps of hold at FF in both modes at every
+corner, and SIGNOFF FAIL on one check: the slew at the 18 register clock pins of one leaf of the
+gated clock ``u_lookup.decision_clk`` is 71.2 ps at TT, against the command's 60 ps. The tree
+builder left that leaf's buffer 41 um from its flops. The flow's ECO stage now moves such a buffer
+to its flops and routes its nets again; that step has not been through a release run, so the block
+is not yet signed off. Our own checks on the top give:
 
 - ``make top-scan-shift`` shifts all 40 chains through the tile copies, and rejects a copy with top
   chain 33 and tile copy 5's chain 1 cut.
 - ``make check-clocks`` gives the figures in section Clock.
-- ``make check-flat-timing`` misses setup at func SS by 12.4 ps as above, and passes at func FF
-  (hold +4.8 ps) and in shift at SS and FF.
+- ``make check-flat-timing`` passes: setup +8.7 ps at func SS, hold +4.4 ps at func FF, and in
+  shift at SS and FF.
 - ``make check-vt`` gives the shares in section Power.
 - ``make handoff-read`` reads the views at SS and FF, with every output arc and every ``blk_plane``
   check present.
@@ -337,6 +340,7 @@ Limits of the figures
   timing at each corner instead.
 - The kit's fake SRAMs have no layout, so the top's GDS is not complete for manufacture.
 - The sign-off DRC deck runs on 190 of the top's 946 windows, chosen by the command.
-- The tile's flow repeats exactly between clean checkouts. The top's does not from its tree stage
-  on: a second build of the release's flow signs off with +7.9 ps of setup and +2.5 ps of hold
-  against +14.8 ps and +2.0 ps (run record *Repeatable flow*).
+- The tile's flow repeats exactly between clean checkouts. The top's does not from the last step
+  of its tree stage, where OpenROAD's mirroring of cells visits nets in an order that follows heap
+  addresses: a second build of the release commit signs off with +17.1 ps of setup and +6.4 ps of
+  hold against +8.8 ps and +3.5 ps (run record *Repeatable flow*).

@@ -68,9 +68,9 @@ columns was not needed, since 44 buffers remained on those links.
 After
 -----
 
-The release build (run record *Release 1.0*) has both changes and, at the hold repair of the tree
-and global route stages, the setup repair's margin at each buffer's loads. Its tree stage, with
-placement parasitics:
+The release build of 680b2fc (run record *Release 1.0*) has both changes and, at the hold repair
+of the tree and global route stages, the setup repair's margin at each buffer's loads. Its tree
+stage, with placement parasitics, gives the same classes as the first release build of 9e5d6af:
 
 ==================================  ========  ========  ============================================
 Path                                Before    After     Cause
@@ -81,40 +81,43 @@ SRAM input                          652       538       SRAM hold time
 Functional, flop to flop            183       167       launch and capture on two clock leaves
 Scan, across tap columns            142       39        launch and capture on two clock leaves
 All, after the tree                 5,244     2,189
-After global route                  637       294
-In all                              5,881     2,483
+After global route                  637       307
+In all                              5,881     2,496
 ==================================  ========  ========  ============================================
 
-Global route ends at +1.99 ps of setup at SS with the scan enable low and +8.03 ps of hold at FF
+Global route ends at +1.83 ps of setup at SS with the scan enable low and +7.42 ps of hold at FF
 (build/hiz/reports/5_1_grt.txt), where the first build with the delay cells and no setup margin on
-hold repair had ended 3.85 ps short of setup at an SRAM's write data.
+hold repair had ended 3.85 ps short of setup at an SRAM's write data. The first release build's
+global route had inserted 294 and ended at +1.99 ps and +8.03 ps; the two builds differ from the
+tree stage's last step on (run record *Repeatable flow*).
 
-The final database holds 2,479 of them, four fewer than the two repairs report inserting. Classed
+The final database holds 2,492 of them, four fewer than the two repairs report inserting. Classed
 again with the final parasitics at FF:
 
 ==================================  ========  ============================================
 Path                                Buffers   Cause
 ==================================  ========  ============================================
-Input port to port register         1,113     minimum input delay of 0 ps
-SRAM input                          716       SRAM hold time
-Scan, within a tap column           396       launch and capture on two clock leaves
-Functional, flop to flop            213       launch and capture on two clock leaves (212),
-                                              one leaf (1)
+Input port to port register         1,114     minimum input delay of 0 ps
+SRAM input                          726       SRAM hold time
+Scan, within a tap column           397       launch and capture on two clock leaves
+Functional, flop to flop            214       launch and capture on two clock leaves (212),
+                                              one leaf (2)
 Scan, across tap columns            41        launch and capture on two clock leaves
 ==================================  ========  ============================================
 
-Hold buffers are 2,479 of the top's 22,171 standard cells, against 5,881 in the third route. The input ports and the SRAM inputs now hold three quarters of them, and both follow from
+Hold buffers are 2,492 of the top's 22,184 standard cells, against 5,881 in the third route. The input ports and the SRAM inputs now hold three quarters of them, and both follow from
 limits that the flow does not set: the interface's minimum input delay and the SRAMs' hold time.
 One delay cell gives the delay of two or three of the smallest buffers, which halved the count on
 the input ports.
 
-The release top signs off with +1.98 ps of hold at FF (run record *Release 1.0*), against +6.4 ps
-for the third route. The ECO stage's figure on the same database, with the flow's constraints and
-the scan enable free, is +5.93 ps.
+The release top's sign-off run gives +3.5 ps of hold at FF (run record *Release 1.0*), against
++6.4 ps for the third route and +2.0 ps for the first release build. The ECO stage's figure on the
+same database, with the flow's constraints and the scan enable free, is +5.75 ps.
 
 Not checked
 -----------
 
-- The classes were counted on the first clone's top. The second clone's top differs from the tree
-  stage on (run record *Repeatable flow*) and was not classed.
+- The classes were counted on the first clone's top of each release build. The second clones'
+  tops differ from the tree stage's last step on (run record *Repeatable flow*) and were not
+  classed.
 - A lock-up latch between columns was not tried.

@@ -13,21 +13,23 @@ Part                    Third route               Release
 ----------------------  ------------------------  ------------------------
 \                       Cells         mW          Cells         mW
 ======================  ============  ==========  ============  ==========
-Top's flops             not kept      3.37        3,937         3.26
+Top's flops             not kept      3.37        3,937         3.28
 Top's clock network     not kept      3.20        722           3.20
-Top's hold buffers      5,881         1.34        2,479         0.54
-Top's other buffers     6,289         8.64        6,318         8.42
+Top's hold buffers      5,881         1.34        2,492         0.55
+Top's other buffers     6,289         8.64        6,318         8.63
 Top's other logic       not kept      1.53        8,715         1.52
 SRAMs by their views    11            44.20       11            44.22
 SRAMs, stated figures                 70.00                     70.00
 Tiles                   8             36.16       8             35.11
-Total                                 168.44                    166.26
+Total                                 168.44                    166.51
 ======================  ============  ==========  ============  ==========
 
-The release figures are the power check's in the release run (run record *Release 1.0*). The
-top's own cells draw 16.9 mW against 18.1 mW. Hold buffers fell from 5,881 to 2,479 and from
-1.34 to 0.54 mW. The clock network, the other buffers and the logic hardly changed, and the other
-buffers remain the top's largest part at 8.4 mW. Each tile draws 4.39 mW against 4.52 mW.
+The release figures are the power check's in the release run of 680b2fc (run record *Release
+1.0*). The top's own cells draw 17.2 mW against 18.1 mW. Hold buffers fell from 5,881 to 2,492 and
+from 1.34 to 0.55 mW. The clock network, the other buffers and the logic hardly changed, and the
+other buffers remain the top's largest part at 8.6 mW. Each tile draws 4.39 mW against 4.52 mW.
+The first release build of 9e5d6af, whose Vt recovery swapped about twice as many cells, gave
+166.26 mW, with 16.9 mW in the top's own cells.
 
 Tiles at zero
 -------------
@@ -36,8 +38,8 @@ The power check counts each hardened tile at the power of the tile's own whole r
 reads from that run's folder, build/signoff/hiz_tile, and notes "each hiz_tile counts with the
 4.389 mW of its own run". When the folder holds no run, that note is missing, the tiles count as
 0 mW, and the check only adds hiz_tile to its note on macros whose power is what Liberty and
-power.macro_mw state. We saw this in a recording run of the release build, made before the tile's
-own run had been written:
+power.macro_mw state. We saw this in a recording run of the first release build (9e5d6af), made
+before the tile's own run had been written:
 
 ======================  ==========  ==========
 Part                    No tile     With the

@@ -1,38 +1,53 @@
 Release 1.0
 ===========
 
-Both levels were rebuilt from clean checkouts with every flow change of the closure work in one
-build: outlines fixed at freeze, synthesis sorted after splitnets, the top's chains re-walked by
-clock leaf after the tree, hold repair with the HB1 and HB2 delay cells and the setup margin, and
-the post-route ECO stage with Vt recovery at both levels. The first clone's build gives SIGNOFF
-PASS at both levels under the release bars, and every own check of ``make signoff`` passes but
-flat timing, which misses setup at SS in function by 12.4 ps.
+Both levels were built twice from clean checkouts with every flow change of the closure work:
+outlines fixed at freeze, synthesis sorted after splitnets, the top's chains re-walked by clock
+leaf after the tree, hold repair with the HB1 and HB2 delay cells and the setup margin, and the
+post-route ECO stage with Vt recovery at both levels. The release run is the second build, of
+680b2fc. Its tile gives SIGNOFF PASS under the release bars. Its top gives SIGNOFF FAIL on one
+check, the clock slew at TT on one leaf, and every own check of ``make signoff`` passes. Release
+1.0 is therefore not signed off.
 
-How the run was made
+First build, 9e5d6af
 --------------------
 
-Two clones of the repository, in folders whose paths differ in length, were made at b6169c1 and
-each built the tile to detailed route. Both were brought to 1f40882, which adds the ECO stage and
-the top's hold margin, and ran ``make signoff`` with ``--release --record``. The stamps kept every
-tile stage up to detailed route, so the tile was rebuilt from the ECO stage on, and the top from
-synthesis. The first clone's tile views were committed (9070e1d), and both clones were brought to
-that commit while their tops were being built.
-
-Both levels were built to GDS, but the sign-off command refused the two flags together:
+Two clones made at b6169c1 built the tile to detailed route, were brought to 1f40882 and then to
+9070e1d, and ran ``make signoff``. Both levels gave SIGNOFF PASS under the release bars (tile
+setup +16.3 ps at SS and hold +10.6 ps at FF; top +14.8 ps and +2.0 ps), and the record of
+``runs/signoff.csv`` was written from that build in runs of its own, since the command refuses
+``--release`` with ``--record``. Flat timing over both levels missed setup at func SS by 12.4 ps,
+on the reset from the core reset synchronizer into tile 7:
 
 ::
 
-   signoff run signoff/hiz_tile.toml --release --record
-   SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
+   u_core_reset.u_sync.sync_out$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)     527.4
+   _13243_/Y (INVx1_ASAP7_75t_R)                                     633.7
+   _13244_/Y (BUFx2_ASAP7_75t_R)                                     703.9
+   ...                                                               (nine repeaters)
+   g_tile[7].u_tile/hold2004/Y (BUFx2_ASAP7_75t_R)                  1204.8
+   g_tile[7].u_tile/input963/Y (BUFx2_ASAP7_75t_R)                  1254.4
+   g_tile[7].u_tile/_12868_/Y (AND2x2_ASAP7_75t_R)                  1307.1
+   g_tile[7].u_tile/input_valid$_SDFF_PN0_/D                        1339.8
+   data required time                                               1327.4
+   slack (VIOLATED)                                                  -12.4
 
-In the first clone we then wrote the record in runs of their own, on the checks that give the
-recorded figures (bench, size, placement, routing, power, slack, exceptions, constrained), one
-for each level. The top's power came out 131.15 mW, because the tile's own run was not yet in its
-folder and the tiles counted as zero (run record *hiz: power by part*). After a release run of the
-tile, the top's power was recorded again at 166.26 mW. The figures were committed (9e5d6af), the
-clone was brought to that commit, the locked limits were placed beside it as they stand beside
-the main checkout, and ``make signoff`` ran with the Makefile's default ``--release``. Its stamps
-found every stage up to date, so it ran the two sign-offs, the own checks and the hand-off.
+The top's Vt recovery had swapped ``_13243_`` and ``_13244_`` from SLVT to RVT, judging its side
+on the tile's view, which times the tile's inputs against another clock tree path than the flat
+tree. The ECO stage now keeps every cell that drives a macro's input at its routed flavour
+(6c83eec). Rebuilt from the ECO stage on in the first clone, that top gave SIGNOFF PASS and flat
+timing +7.3 ps at func SS. Its tree, though, was not repeatable (run record *Repeatable flow*),
+and 680b2fc changes the tree stage, so both levels were built again.
+
+How the release run was made
+----------------------------
+
+Two new clones of 680b2fc, in folders whose paths differ in length and depth, each with an empty
+build folder, ran side by side at the pinned thread counts: ``make signoff`` in the first, with
+the locked limits placed beside it as they stand beside the main checkout, and ``make tile top``
+in the second. The second clone's top detailed route was held for about 35 minutes while the
+first's ran. The Makefile's ``make signoff`` builds both levels, runs the sign-off command with
+``--release`` on each, the own checks and the hand-off, and lists each step that fails.
 
 Sign-off
 --------
@@ -40,33 +55,51 @@ Sign-off
 ::
 
    SIGNOFF PASS hiz_tile: 29 passed; not applicable: frozen, macros, antenna, levels, faults
-   SIGNOFF PASS hiz: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF FAIL hiz (not signed off): 29 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, faults
+   FAIL  clocks       14 of 16 items passed, 679 s
+           fail slew/func/TT: 71.186 ps (at most 60), u_lookup.decision_block[35]$_DFF_P_/CLK; 18 of 3937 pins over
+           fail slew/shift/TT: 71.186 ps (at most 60), u_lookup.decision_block[35]$_DFF_P_/CLK; 18 of 3937 pins over
 
 ==============================  ==========================  ==========================
 Figure                          hiz_tile                    hiz
 ==============================  ==========================  ==========================
-Setup at SS, func               +16.3 ps                    +14.8 ps
-Setup at SS, shift              +5,688 ps                   +680 ps
-Hold at FF (func and shift)     +10.6 ps                    +2.0 ps
-Clock arrival at SS             187.4 ps                    443.6 ps (clk_core)
-Clock skew                      16.5 ps                     34.1 ps
-Port registers' spread          8.6 ps                      17.3 ps
-Power at TT, workload           4.39 mW                     166.26 mW
-Static IR drop                  0.27%                       1.54% (VSS), 1.39% (VDD)
+Setup at SS, func               +16.3 ps                    +8.8 ps
+Setup at SS, shift              +5,688 ps                   +683 ps
+Hold at FF (func and shift)     +10.6 ps                    +3.5 ps
+Port registers' skew at SS      8.6 ps (at most 47.2)       16.7 ps (at most 47.2)
+Clock pin slew at TT            passes                      71.2 ps at 18 pins (at
+                                                            most 60)
+Power at TT, workload           4.39 mW                     166.51 mW
+Static IR drop                  0.27% (VDD), 0.25% (VSS)    1.39% (VDD), 1.54% (VSS)
 Die area                        2,704.6 um2 (goal 2,705)    91,455 um2 (goal 91,456)
-Cell area                       1,638.4 um2                 3,550.9 um2
-Wire length                     58,328 um                   488,331 um
+Cell area                       1,638.4 um2                 3,551.7 um2
+Wire length                     58,328 um                   488,513 um
 Router violations               0                           0
 ==============================  ==========================  ==========================
 
-The tile's views in ``views/`` equal the rebuilt ones (``rebuilt``, 4 of 4), and the record check
-finds every main figure within 2% of ``runs/signoff.csv`` at both levels (18 and 19 items). The
-release bars hold at both levels: coverage, mutants and the control bar pass.
+The tile is the same at every stage as in the first build, so its figures are too. The tile's
+views in ``views/`` equal the rebuilt ones (``rebuilt``, 4 of 4), and the record check finds every
+main figure within 2% of ``runs/signoff.csv`` at both levels (18 and 19 items). The release bars
+hold at both levels: coverage, mutants and the control bar pass.
+
+The 18 pins are the flops of one leaf of the gated clock ``u_lookup.decision_clk``. The tree
+builder put their buffer, ``clkbuf_4_5__f_u_lookup.decision_clk`` (BUFx12), at (52.9, 88.8) um,
+and the flops stand at x = 10 to 13 um, so that the leaf's wire runs 41 um with 13.9 fF. The same
+leaf was the worst in the first build at 55.9 ps, inside the limit: the two trees differ in the
+order of leaf balancing, and the leaf's route came out longer. The ECO stage leaves clock cells as
+they are, so the slew was the same on the routed database before recovery.
+
+The fix (07d7299) is a step of the ECO stage. It reads every register clock pin's slew at TT in a
+session of its own, moves the buffer of each leaf over 55 ps to the middle of its sinks, routes
+both of its nets again, and fails if any clock pin is left over 60 ps. On a copy of the release
+run's routed database it picked this one leaf and moved its buffer. Its detailed route, which
+reads the whole block again, had not finished when this record was written, and the step has not
+been through a release run.
 
 Notes from the runs that bear on the figures:
 
 - Paths that touch the SRAMs are timed on their typical-only views, so those figures are estimates.
-- The DRC deck ran on 190 of the top's 946 windows, which the command draws. 108,561 markers lie
+- The DRC deck ran on 190 of the top's 946 windows, which the command draws. 108,584 markers lie
   in 17 rules that stock blocks break too and are not judged, and 12,184 markers in 14 such rules
   in the tile.
 - The power of the SRAMs is what their Liberty views state plus the locked limits' 8 mW and 2 mW,
@@ -86,45 +119,22 @@ Check                             Result
 ================================  ===========================================================
 ``make tile-scan-shift``          PASS, 4 chains of 357 and 358 flops; the broken copy is
                                   rejected
-``make top-scan-shift``           PASS, 40 chains through the tile copies; the broken copy is
-                                  rejected
+``make top-scan-shift``           PASS, 40 chains through the tile copies; the copy with
+                                  chains 21 and 33 broken is rejected
 ``make check-four-state``         PASS, 500 core and 92 APB cycles, 12 results, 33 fills
-``make check-vt``                 SLVT 0.1%, RVT 88.5% in the tile; SLVT 1.9%, RVT 85.4% at
+``make check-vt``                 SLVT 0.1%, RVT 88.5% in the tile; SLVT 3.5%, RVT 70.2% at
                                   the top; the mix is met at both levels
-``make check-clocks``             PASS at SS, TT and FF: insertion 505.7 ps, skew over both
-                                  levels 83.4 ps at SS, port registers within 15.0 ps
-``make check-flat-timing``        FAIL at func SS: setup -12.4 ps; PASS at func FF (hold
-                                  +4.8 ps), shift SS and shift FF
-``make handoff``                  written, and read back at SS and FF by ``make handoff-read``
+``make check-clocks``             PASS at SS, TT and FF: insertion 506.0 ps, skew over both
+                                  levels 82.8 ps at SS, 55.5 ps at TT and 46.3 ps at FF, port
+                                  registers within 15.6 ps of their mean
+``make check-flat-timing``        PASS: func SS setup +8.7 ps, func FF hold +4.4 ps, shift SS
+                                  setup +683.2 ps, shift FF hold +8.7 ps
+``make handoff``                  written, 30 files, MANIFEST at commit 680b2fc with a clean
+                                  working tree, and read back at SS and FF
 ================================  ===========================================================
 
-Flat timing reads both levels' netlists with sign-off's parasitics. Its worst path at func SS
-runs from the core reset synchronizer into tile 7:
-
-::
-
-   u_core_reset.u_sync.sync_out$_DFF_P_/QN (SDFHx1_ASAP7_75t_SL)     527.4
-   _13243_/Y (INVx1_ASAP7_75t_R)                                     633.7
-   _13244_/Y (BUFx2_ASAP7_75t_R)                                     703.9
-   ...                                                               (nine repeaters)
-   g_tile[7].u_tile/hold2004/Y (BUFx2_ASAP7_75t_R)                  1204.8
-   g_tile[7].u_tile/input963/Y (BUFx2_ASAP7_75t_R)                  1254.4
-   g_tile[7].u_tile/_12868_/Y (AND2x2_ASAP7_75t_R)                  1307.1
-   g_tile[7].u_tile/input_valid$_SDFF_PN0_/D                        1339.8
-   data required time                                               1327.4
-   slack (VIOLATED)                                                  -12.4
-
-The top's ECO report lists ``_13243_`` and ``_13244_`` as swapped from SLVT to RVT and
-``wire17655`` on the same path from SLVT to LVT, and the tile's lists ``input963`` from LVT to RVT.
-The top's own sign-off times this path on the tile's view and finds +14.8 ps or more, because the
-view times the tile's inputs against a clock tree path that differs from the flat tree (section
-Clock of the integration notes). The recovery judged the swaps on that view, so it could not see
-the miss. The first make signoff stopped checking flat timing at this miss. The other three
-corners and modes were then run on their own, and pass.
-
-The fix in the ECO stage (6c83eec) keeps the cells that drive a macro's inputs, like those of the
-data ports, at their routed flavour. It changes no stage before the ECO, so both levels are
-rebuilt from that stage on.
+Flat timing's worst setup path at func SS now runs from ``scan_in[30]`` to a scan input in tile 7.
+The reset into tile 7 that missed in the first build keeps its routed flavours.
 
 Hand-off read-back
 ------------------
@@ -134,15 +144,21 @@ with the kit's LEFs, placed the abstract and timed the pins:
 
 ::
 
-   setup on 114 of 114 bits, margin -231.1 to -124.4 ps (worst u_hiz/blk_plane[94])
-   hold on 114 of 114 bits, margin 184.6 to 292.5 ps (worst u_hiz/blk_plane[2])
+   setup on 114 of 114 bits, margin -232.3 to -129.5 ps (worst u_hiz/blk_plane[94])
+   hold on 114 of 114 bits, margin 191.0 to 293.5 ps (worst u_hiz/blk_plane[2])
    handoff_read: PASS (SS, build/handoff/hiz/hiz_ss.lib)
-   setup on 114 of 114 bits, margin -196.0 to -149.0 ps (worst u_hiz/blk_plane[94])
-   hold on 114 of 114 bits, margin 180.7 to 227.0 ps (worst u_hiz/blk_plane[87])
+   clock to output, clk_core to res_code, 4 fF on each pin:
+     64 of 64 bits timed, latest 407.1 ps (res_code[39]), earliest 368.5 ps (res_code[52])
+   setup on 114 of 114 bits, margin -198.4 to -152.4 ps (worst u_hiz/blk_plane[94])
+   hold on 114 of 114 bits, margin 184.4 to 229.7 ps (worst u_hiz/blk_plane[87])
    handoff_read: PASS (FF, build/handoff/hiz/hiz_ff.lib)
+
+A setup margin below zero lets the data arrive that long after the edge at the pin, because the
+block's registers are clocked later than its pin (integration notes, section Port timing).
 
 Not checked
 -----------
 
-- The rebuild with the ECO fix had not finished when this record was written.
+- The ECO stage's clock leaf step was not built into a release run, so release 1.0 is open.
 - The TT views were written but not read back.
+- ``runs/signoff.csv`` was not written again from this run; its figures are the first build's.

@@ -1,6 +1,14 @@
 Repeatable flow
 ===============
 
+In short: two builds of one commit from clean checkouts in different folders give the same tile
+at every stage, views included, and the same top through scan stitching. Two causes in our own
+scripts were found and fixed (the order of splitnets in synthesis, the order of the SRAM groups
+in the top's leaf balancing). The top still differs at the last step of its tree stage, where
+OpenROAD's ``optimize_mirroring`` visits nets of equal length in an order that follows heap
+addresses; two flops of 8,379 are mirrored differently, and setup at sign-off then differs by
+8.2 ps. The fix, a mirroring pass of our own, is open (signoff/pending, ``repeatability``).
+
 Two builds of one commit, from checkouts in different folders at the pinned thread counts, gave
 different tiles at sign-off: setup +13.2 against +11.8 ps and hold +9.8 against +9.0 ps. The two
 synthesized netlists hold the same cells and the same 1,472 alias buffers, which insbuf places
@@ -132,12 +140,11 @@ array is keyed by the SRAMs' database handles, whose text carries a heap address
 names of an array in the order of their hash, so the order of the SRAM groups changes with the
 addresses from run to run. Every later step of the stage then starts from a different netlist.
 
-The fix is to walk the SRAM groups in the order of the instances' names. It changes the top's
-tree stage, so it needs a new build of the top from that stage in two clones and a new sign-off,
-which this release does not include. The release's top is the first clone's.
+The fix (680b2fc) walks the tile groups by column and the SRAM groups by the names of their
+SRAMs. It changes the top from the tree stage on, so both levels were built again (next sections).
 
-Spread of the top between the two builds
-----------------------------------------
+Spread of the first release build's two tops
+--------------------------------------------
 
 The two tops, built from one commit in two clean checkouts, differ from the tree stage on. Setup
 and hold are sign-off's (``signoff run`` on placement, routing and slack in the second clone,
@@ -162,11 +169,120 @@ Wire length (um)                      488,331         488,460         129
 Both tops pass setup and hold at sign-off. The setup figure moves most, by 6.9 ps, because the
 two tops are placed and routed apart from the tree stage on.
 
+Both levels after the fix of the group order
+--------------------------------------------
+
+Two new clones of 680b2fc, in folders whose paths differ in length and depth, each built both
+levels from an empty build folder at the pinned thread counts, side by side. The first ran
+``make signoff`` (the release run, run record *Release 1.0*); the second ran ``make tile top``.
+The second clone's top detailed route was held for 35 minutes while the first's ran. The diff of
+the two builds, by MD5 of each stage's output:
+
+::
+
+   == hiz_tile
+   1_synth.v: same ae54504bd52bb10246da2b1e1818708d
+   2_1_floorplan.odb: same d47a5f58ce36f7ad2dd6c0c6cb7bb9b8
+   2_3_pins.odb: same 101e9021c4400237dc594ebb9330d5a1
+   2_4_scan.odb: same 0db49146c03b23aee7ca11e1f9403d4d
+   2_5_pdn.odb: same 494018f775b9afa7c08df8cd75173b20
+   3_1_gplace.odb: same 9df120fc99e10d3c20b9a62e11317d05
+   3_2_place.odb: same efd0648b4363a8b9f13d692261fd29b1
+   4_1_scan_stitch.odb: same 6bdec4af6f8c0fa3a79a071e220a1a61
+   4_2_cts.odb: same a499da8c221594dfb6e3336902bff7a8
+   5_1_grt.odb: same cd1e4ed64c80fd652e82cf711bb16300
+   5_2_drt.odb: same ca8023b609b69a394fb55308aa6da358
+   6_eco.odb: same 0da4b01dda376b1c64afcdd0253bbf33
+   7_final.odb: same fa38d97338fea1069eaff1d5444431fb
+   7_final.v: same d01e9fc7599902531dff3085d546175b
+   7_final.def: same 1493146fba9e5b228d90e4c7b6d01464
+   7_final.gds: differs only in the dates of its library and structure records
+   7_final.spef: same apart from *DATE
+   reports/6_eco.txt differs only in its runtime line (467 s against 466 s)
+   views/hiz_tile.lef, hiz_tile_ss.lib, hiz_tile_tt.lib, hiz_tile_ff.lib: same
+   == hiz
+   1_synth.v: same 7556f656ec036287e6ce0883637a9abf
+   2_1_floorplan.odb: same 53b1c51911d582426eb43109ab525e3d
+   2_2_macros.odb: same bf5b2f2109767d1109907450ae9d3385
+   2_3_pins.odb: same 06a258d2bd167b25a003d96c6d846439
+   2_4_scan.odb: same e2c60d8c3c370f0437bf19b943be31f6
+   2_5_pdn.odb: same 9d72ccf6d5e93b230adc11bd58133eba
+   3_1_gplace.odb: same 858f2028bd20dda7168f423bf873127e
+   3_2_place.odb: same 331b18ace161fef32a06f798a1591089
+   4_1_scan_stitch.odb: same 96e94b3123a6a65839e0189b441a086f
+   4_2_cts.odb: DIFFER 98382b1d3e2a53e631d7f2965b69a14f a13e2708e3e0565854d714f1b0b82014
+
+The tile is the same as in the first release build at every stage. Its GDS carries the time at
+which it was written in the header of the library and of each structure: a comparison of the two
+files record by record, with those dates left out, finds all 1,683,796 records equal. In the first
+release build both clones wrote it within the same minute.
+
+The top still differs from the tree stage on. The two stage logs agree up to the last step of the
+stage, where ``optimize_mirroring`` mirrored 8,379 instances in the first clone and 8,377 in the
+second. A listing of every instance (name, cell, location, orientation) and every net's pins from
+both databases differs in the orientation of two flops,
+``u_result.g_entry[5].data[49]$_DFF_P_`` and ``u_result.g_entry[5].data[53]$_DFF_P_``, and in
+nothing else.
+
+Second cause at the top
+-----------------------
+
+We ran the tree stage four more times from the first clone's 4_1_scan_stitch.odb, two in each
+clone's folder, saving the database after the tree, leaf balancing, trimming, detailed placement,
+the scan order, design repair, setup repair, hold repair and mirroring. All four runs gave the
+same database at every one of those steps, and the first clone's 4_2_cts.odb at the end. The
+order fix therefore holds: leaf balancing now repeats. The folder was not the cause, since two of
+the four runs were made in the second clone's folder and gave the first clone's result.
+
+The second clone's build had taken the other branch at the last step. ``optimize_mirroring`` in
+OpenROAD's detailed placer keeps each net's bounding box in a hash map keyed by the net's address,
+copies the map into a list in its hash order and sorts the list by half-perimeter wire length with
+an unstable sort. Nets of equal length keep the hash order, which changes with the heap addresses
+from run to run, and the greedy pass then visits candidate instances in another order. Where two
+candidates share a net, the first one mirrored changes the gain of the second. One run in six
+took the other order at the top's tree stage; the tile and the top's placement stage, which call
+the same command, gave the same result in both clones in both release builds.
+
+This is a fault of the tool's command, not of the flow's inputs. The flow can be made repeatable
+by replacing the command with a mirroring pass of our own that visits nets in a fixed order
+(length, then name), at each of its four calls: the tile's tree stage, the top's placement and
+tree stages, and the shared placement script. That changes both levels from placement on and
+needs a new build and sign-off of both, which the release does not include. It is open in
+signoff/pending under ``repeatability``.
+
+Spread of the two tops after the fix
+------------------------------------
+
+Setup, hold and wire length are sign-off's: the release run's whole run in the first clone, and
+``signoff run`` on placement, routing and slack in the second:
+
+====================================  ==============  ==============  ===========
+Figure                                First clone     Second clone    Difference
+====================================  ==============  ==============  ===========
+Hold buffers, tree and global route   2,189 + 307     2,189 + 294     13
+Setup at global route (ps)            +1.83           +1.99           0.16
+Hold at global route (ps)             +7.42           +8.03           0.61
+Router violations after routing       0               0               0
+Standard cells                        22,184          22,171          13
+Vt swaps in recovery                  3,636           3,636           0
+Leakage at TT after recovery (uW)     24.86           24.94           0.08
+Setup at SS, sign-off (ps)            +8.83           +17.06          8.23
+Hold at FF, sign-off (ps)             +3.52           +6.39           2.87
+Cell area (um2)                       3,551.7         3,550.9         0.8
+Wire length (um)                      488,513         488,330         183
+====================================  ==============  ==============  ===========
+
+The spread is of the size that the first release build showed, where leaf balancing also
+differed: two mirrored flops of 8,379 move setup at sign-off by 8 ps. Both tops pass setup and
+hold at sign-off; the release run's top misses the clock slew at TT on one leaf (run record
+*Release 1.0*), which the second clone's run did not check.
+
 Not checked
 -----------
 
-- The fix of the SRAM group order was not built, so the top's repeatability after it is unproven.
-- The second clone's top was not taken through a whole sign-off run, its own checks or a hand-off.
+- The mirroring pass of our own was not written or built, so the flow's repeatability at the top
+  is not shown: the diff above ends at the tree stage.
+- Only the tree stage was rerun to find the second cause. The top's placement stage was the same
+  in both clones of both release builds, but the command it calls can take another order too.
 - The thread counts were the Makefile's: 4 for most stages and 8 for detailed routing. Other counts
   were not tried.
-

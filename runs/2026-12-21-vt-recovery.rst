@@ -3,7 +3,7 @@ Vt and power recovery at both levels
 
 Both levels close timing first, with the flow free to pick any flavour, and then recover toward
 RVT in the post-route ECO stage (6_eco, flow/scripts/eco.tcl) on the routed database. The figures
-below come from the release run (run record *Release 1.0*), from each level's
+below come from the release run of 680b2fc (run record *Release 1.0*), from each level's
 build/LEVEL/reports/6_eco.txt.
 
 Method
@@ -23,8 +23,9 @@ These groups keep their cells as built:
   clock pin load moves the arrival of every sink on its nets;
 - every cell between a data port and its first register, and those registers, so that the
   views' arcs at the ports stay those that the level above was closed on;
-- since 6c83eec, after the release build below, every cell that drives a macro's inputs back to
-  its first register.
+- every cell that drives a macro's input (a tile's or an SRAM's), back to its first register
+  (since 6c83eec: on the first release build the recovery of both levels had swapped cells on the
+  reset into tile 7, and flat timing over both levels missed setup there by 12.4 ps).
 
 Sizing then tries each cell one drive smaller within its flavour, keeping 10 ps above the setup
 floor for new wires and the slew at its loads within three quarters of the limit. Sizing needs
@@ -39,24 +40,26 @@ Results
 Figure                              hiz_tile     hiz_tile     hiz          hiz
                                     before       after        before       after
 ==================================  ===========  ===========  ===========  ===========
-Standard cells                      12,083       12,083       22,171       22,171
-SLVT                                12.5%        0.1%         6.4%         1.9%
-LVT                                 18.9%        11.4%        39.8%        12.7%
-RVT                                 68.6%        88.5%        53.8%        85.4%
-Leakage at TT, standard cells       19.60 uW     4.74 uW      41.35 uW     16.26 uW
-Power at TT, default activity       8.52 mW      8.18 mW      79.53 mW     78.58 mW
-Setup at SS, function               +14.50 ps    +14.50 ps    +21.79 ps    +21.79 ps
-Hold at FF, scan enable free        +10.38 ps    +10.64 ps    +5.88 ps     +5.93 ps
+Standard cells                      12,083       12,083       22,184       22,184
+SLVT                                12.5%        0.1%         6.4%         3.5%
+LVT                                 18.9%        11.4%        39.8%        26.4%
+RVT                                 68.6%        88.5%        53.8%        70.2%
+Leakage at TT, standard cells       19.60 uW     4.74 uW      41.28 uW     24.86 uW
+Power at TT, default activity       8.52 mW      8.18 mW      79.55 mW     79.29 mW
+Setup at SS, function               +14.50 ps    +14.50 ps    +14.18 ps    +14.18 ps
+Hold at FF, scan enable free        +10.38 ps    +10.64 ps    +5.70 ps     +5.75 ps
 Slew and capacitance violations     0            0            0            0
 ==================================  ===========  ===========  ===========  ===========
 
-The tile swapped 2,410 cells (1,494 SLVT to RVT, 913 LVT to RVT, 3 SLVT to LVT) in 481 s, and the
-top 7,035 (989 SLVT to RVT, 6,024 LVT to RVT, 22 SLVT to LVT) in 554 s. Leakage at TT fell by 76%
-in the tile and 61% at the top. The 1,645 cells on the tile's port paths and 4,382 on the top's
-kept their flavours.
+The tile swapped 2,410 cells (1,494 SLVT to RVT, 913 LVT to RVT, 3 SLVT to LVT) in 467 s, and the
+top 3,636 (649 SLVT to RVT, 2,979 LVT to RVT, 8 SLVT to LVT) in 506 s. Leakage at TT fell by 76%
+in the tile and 40% at the top. The 1,645 cells on the tile's port paths and 11,093 on the top's
+port and macro input paths kept their flavours. Half of the top's cells lie on paths into the
+tiles and SRAMs, so its recovery is smaller than on the first release build, where 4,382 cells
+were kept and 7,035 swapped, for a leakage of 16.26 uW after recovery but a flat-timing miss.
 
 Sizing was evaluated and undone at both levels. In the tile 266 cells could go one drive smaller,
-saving 0.013 uW (0.28% of what was left), and at the top 3,627, saving 0.251 uW (1.54%). Both
+saving 0.013 uW (0.28% of what was left), and at the top 583, saving 0.050 uW (0.20%). Both
 fall below their thresholds, so no cell was resized, no net was routed again and the routed wires
 are those of detailed routing.
 
@@ -64,16 +67,16 @@ The power at TT in the ECO report comes from OpenSTA's default activity, with th
 views' own figures at the top, so it only compares the two databases. The power on the workload
 is sign-off's (run record *hiz: power by part*).
 
-Both recovered databases give SIGNOFF PASS under the release bars (run record *Release 1.0*),
-with setup at SS of +16.3 ps in the tile and +14.8 ps at the top, and hold at FF of +10.6 ps and
-+2.0 ps. Sign-off times with its own constraints and derates, so its figures differ from the ECO
-report's. Insertion and skew over both levels, the port registers' spread and the scan shift
-simulation pass on the recovered databases in the same run. Flat timing over both levels does not:
-it misses setup at SS in function by 12.4 ps, on the reset into tile 7, where the top's recovery
-had swapped two cells from SLVT to RVT and the tile's one from LVT to RVT. The top's recovery
-judged its side on the tile's view, which times the tile's inputs against another clock tree path
-than the flat tree (run record *Release 1.0*). The stage now keeps the cells that drive a macro's
-inputs at their routed flavour (6c83eec), and its rebuild is open.
+In the release run (run record *Release 1.0*) the recovered tile gives SIGNOFF PASS under the
+release bars, with +16.3 ps of setup at SS and +10.6 ps of hold at FF. The recovered top gives
+SIGNOFF FAIL on one check, the slew at 18 register clock pins at TT (71.2 ps against 60 ps), which
+stood the same on the routed database before recovery and which recovery does not touch: its
+clock cells keep their flavours. All else passes, with +8.8 ps of setup at SS and +3.5 ps of hold
+at FF. Sign-off times with its own constraints and derates, so its figures differ from the ECO
+report's. Insertion and skew over both levels, the port registers' spread, the scan shift
+simulation and flat timing over both levels pass on the recovered databases in the same run. Flat
+timing's worst setup at func SS is +8.7 ps; on the first release build, where the recovery also
+swapped the cells that drive the tiles' inputs, it was -12.4 ps on the reset into tile 7.
 
 Not checked
 -----------

@@ -175,16 +175,16 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 1638 (67%)
    * - `2026-12-21-vt-recovery`_
      - hiz
-     - 6_eco, Vt recovery (ECO report, flow constraints)
-     - 0 (worst +21.79)
+     - 6_eco, Vt recovery (ECO report, flow constraints), 680b2fc
+     - 0 (worst +14.18)
      - 0
-     - +5.93
+     - +5.75
      - 0
      - 0
      - 48639 (55%)
    * - `2026-12-21-release-1.0`_
      - hiz_tile
-     - 7_final, sign-off, SIGNOFF PASS, release bars, clean checkout
+     - 7_final, sign-off, SIGNOFF PASS, release bars, first build (9e5d6af)
      - 0 (worst +16.3)
      - 0
      - +10.6
@@ -193,13 +193,31 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 1638 (67%)
    * - `2026-12-21-release-1.0`_
      - hiz
-     - 7_final, sign-off, SIGNOFF PASS, release bars, clean checkout
+     - 7_final, sign-off, SIGNOFF PASS, release bars, first build (9e5d6af); flat timing -12.4
      - 0 (worst +14.8)
      - 0
      - +2.0
      - 0
      - 0
      - 48639 (55%)
+   * - `2026-12-21-release-1.0`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, release run (680b2fc)
+     - 0 (worst +16.3)
+     - 0
+     - +10.6
+     - 0
+     - 0
+     - 1638 (67%)
+   * - `2026-12-21-release-1.0`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF FAIL (clock slew at TT), release run (680b2fc)
+     - 0 (worst +8.8)
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 48640 (55%)
    * - `2026-12-21-repeatable-flow`_
      - hiz_tile
      - 7_final, second clean checkout, byte-identical to the release
@@ -211,10 +229,19 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 1638 (67%)
    * - `2026-12-21-repeatable-flow`_
      - hiz
-     - 7_final, second clean checkout, sign-off slack and routing only
+     - 7_final, second clean checkout of 9e5d6af, sign-off slack and routing only
      - 0 (worst +7.9)
      - 0
      - +2.5
+     - 0
+     - 0
+     - 48639 (55%)
+   * - `2026-12-21-repeatable-flow`_
+     - hiz
+     - 7_final, second clean checkout of 680b2fc, sign-off slack and routing only
+     - 0 (worst +17.1)
+     - 0
+     - +6.4
      - 0
      - 0
      - 48639 (55%)

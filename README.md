@@ -12,14 +12,15 @@ hardened once and placed eight times.
 
 ## Status
 
-Release 1.0 is **not yet signed off**. A clean checkout of commit 9e5d6af rebuilt both levels
-from RTL to GDS, post-route ECO included, and `make signoff` gave **SIGNOFF PASS** for `hiz_tile`
-and for `hiz` under the release bars, and every check of our own passed but one: flat timing over
-both levels missed setup at SS in function by 12.4 ps, on the reset from the core reset
-synchronizer into tile 7 (run record *Release 1.0*). The Vt recovery of both levels had moved
-cells on that path to RVT, judging the top's side on the tile's view. Commit 6c83eec keeps the
-cells that drive a macro's inputs at their routed flavour. Its rebuild from the ECO stage and its
-sign-off are open, and the miss stands in `signoff/pending`.
+Release 1.0 is **not yet signed off**. A clean checkout of commit 680b2fc rebuilt both levels
+from RTL to GDS, post-route ECO included, and `make signoff` ran the sign-off command under the
+release bars and every check of our own (run record *Release 1.0*). `hiz_tile` gives **SIGNOFF
+PASS**. `hiz` gives SIGNOFF FAIL on one check: the slew at 18 register clock pins at TT is 71.2 ps
+against the command's 60 ps, on one clock leaf whose buffer the tree builder left 41 um from its
+flops. All its other checks pass, and so does every check of our own, flat timing over both levels
+included. Commit 07d7299 adds a step to the ECO stage that moves such a buffer to the middle of its
+flops and routes its two nets again. That step has not yet been built into a release run, and the
+miss stands in `signoff/pending`.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -34,52 +35,57 @@ What is closed:
   The release bars are met at both levels: lines and branches at 100% and the mutant bars, with
   one control mutant of the tile surviving that no test at its ports can tell apart (run record
   *Release 1.0*).
-- The tile's flow repeats exactly: two clean checkouts in different folders give byte-identical
-  netlists, databases, GDS and views at every stage (run record *Repeatable flow*).
+- The tile's flow repeats exactly: two clean checkouts in different folders give the same
+  netlists, databases, views and GDS (apart from its dates) at every stage (run record
+  *Repeatable flow*).
 - Hold repair at the top with each chain re-walked by clock leaf after the tree, the kit's two
-  smaller delay cells, and the setup repair's margin kept at each buffer's loads: 2,483 hold
+  smaller delay cells, and the setup repair's margin kept at each buffer's loads: 2,496 hold
   buffers against 5,881 before (run record *hiz: hold buffers by class*).
-- The post-route ECO stage at both levels, with Vt and power recovery (run record *Vt and power
-  recovery at both levels*). Its fix for paths into the tiles is open, as below.
+- The post-route ECO stage at both levels, with Vt and power recovery that keeps the cells on the
+  paths into the tiles and SRAMs at their routed flavour: leakage at TT falls by 76% in the tile
+  and 40% at the top, and flat timing over both levels passes (run record *Vt and power recovery
+  at both levels*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back as an integrator would read it.
 
 What is open:
 
-- Flat timing over both levels at SS in function: setup -12.4 ps on the reset into tile 7, on the
-  release build of 9e5d6af. The ECO stage's fix (6c83eec) has not yet been rebuilt and signed off.
-- The top's flow repeats through scan stitching and no further. Its tree stage walks the SRAM clock
-  buffers in the hash order of their database handles, which changes from run to run, so the
-  delay buffers of leaf balancing are inserted in another order. Two builds of the release's flow
-  differ at sign-off by 6.9 ps of setup (+14.8 against +7.9 ps) and 0.6 ps of hold, and both pass
-  (run record *Repeatable flow*). The fix, to walk them by instance name, changes the top from the
-  tree stage on and needs a new build and sign-off of the top in two clones, which this release
-  does not include.
+- The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The ECO stage's step
+  that moves the leaf's buffer has moved it on a copy of the release database; its routing, a
+  rebuild and a sign-off are open.
+- The top's flow repeats through scan stitching and not to the end of its tree stage. Our two
+  causes are fixed; the third is OpenROAD's `optimize_mirroring`, which visits nets of equal length
+  in an order that follows heap addresses. Two clean builds of 680b2fc differ in the orientation of
+  two flops, and then sign off with +8.8 against +17.1 ps of setup and +3.5 against +6.4 ps of
+  hold (run record *Repeatable flow*). A mirroring pass of our own, which visits nets in a fixed
+  order, would close it; it changes both levels from placement on and is not written.
 
-Figures come from the release build of 9e5d6af unless a row names another run. `runs/table.rst`
-lists every run and `runs/signoff.csv` holds that build's sign-off figures.
+Figures come from the release run of 680b2fc unless a row names another run. `runs/table.rst`
+lists every run. `runs/signoff.csv` holds the figures of the first release build of 9e5d6af, with
+which the release run's record check found every main figure within 2%.
 
 ## Targets and results
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +16.3 ps (SS), hold +10.6 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
-| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +14.8 ps (SS), hold +2.0 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
+| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +8.8 ps (SS), hold +3.5 ps (FF), met in both modes at every corner; SIGNOFF FAIL on the clock slew below | sign-off, *Release 1.0* |
+| Clock slew | at most 60 ps at TT at every register clock pin (sign-off) | tile met; top 71.2 ps at 18 pins of one leaf, missed | sign-off `clocks` |
 | Throughput on hits | 1 block per cycle | 1.0 (0.5 at nine evaluators) | bench `workload`; *Nine evaluators* |
 | Hit latency | at most 12 cycles | 10 cycles by the pipeline; the bound is asserted in every bench run | specification, section Lookup pipeline; bench |
 | Tile size | about 24,000 cells (estimate) | 12,461 after synthesis, 12,083 routed | sign-off `size`, ECO report |
-| Top size (own logic) | about 16,000 cells (estimate) | 13,189 after synthesis, 22,171 routed | sign-off `size`, ECO report |
+| Top size (own logic) | about 16,000 cells (estimate) | 13,189 after synthesis, 22,184 routed | sign-off `size`, ECO report |
 | Tile outline | 1:2, 58% at start | 36.83 x 73.44 um (2,704.6 um2, goal at most 2,705), 58.15% | `make check-floorplan` |
 | Top outline | 2:1, 53% at start, channels at most 12 um | 427.68 x 213.84 um (91,455 um2, goal at most 91,456), 52.6%, channels 10.26 um | `make top-check-floorplan` on the third route; the outline is fixed |
-| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 505.7 ps; skew 83.4 ps (SS), 56.0 ps (TT), 45.0 ps (FF); tile alone 187.4 ps, 16.5 ps | `make check-clocks` |
-| Port registers | within 25 ps of their mean at SS and FF | 15.0 ps (SS), 13.9 ps (FF); sign-off `clocks` passes | as above |
+| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.0 ps; skew 82.8 ps (SS), 55.5 ps (TT), 46.3 ps (FF); tile alone 187.4 ps, 16.5 ps | `make check-clocks` |
+| Port registers | within 25 ps of their mean at SS and FF | 15.6 ps (SS), 15.2 ps (FF); sign-off's port skew items pass | as above |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30%, after recovery | SLVT 0.1%, LVT 11.4%, RVT 88.5%; leakage 4.74 uW at TT, from 19.60 uW before recovery | `make check-vt`, ECO report |
-| Vt mix, top | as above | SLVT 1.9%, LVT 12.7%, RVT 85.4%; leakage 16.26 uW at TT, from 41.35 uW before recovery | as above |
+| Vt mix, top | as above | SLVT 3.5%, LVT 26.4%, RVT 70.2%; leakage 24.86 uW at TT, from 41.28 uW before recovery | as above |
 | Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.54% (VSS) | sign-off `ir` |
-| Power | (recorded) | tile 4.39 mW; top 166.3 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power`, *hiz: power by part* |
+| Power | (recorded) | tile 4.39 mW; top 166.5 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power`, *hiz: power by part* |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
 | Four-state | no control output unknown after reset | passes | `make check-four-state` |
-| Flat timing | met in every mode at SS and FF | missed: setup -12.4 ps (func SS, reset into tile 7); hold +4.8 ps (func FF); shift met, setup +679.6 ps (SS), hold +10.5 ps (FF) | `make check-flat-timing` |
+| Flat timing | met in every mode at SS and FF | met: setup +8.7 ps (func SS), hold +4.4 ps (func FF); shift setup +683.2 ps (SS), hold +8.7 ps (FF) | `make check-flat-timing` |
 
 Three limits of the `signoff` command's figures apply. Its DRC deck runs on 190 of the top's 946
 windows, chosen by the command. Timing and power that touch the SRAMs rest on their typical-only
