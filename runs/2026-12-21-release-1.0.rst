@@ -85,9 +85,12 @@ hold at both levels: coverage, mutants and the control bar pass.
 The 18 pins are the flops of one leaf of the gated clock ``u_lookup.decision_clk``. The tree
 builder put their buffer, ``clkbuf_4_5__f_u_lookup.decision_clk`` (BUFx12), at (52.9, 88.8) um,
 and the flops stand at x = 10 to 13 um, so that the leaf's wire runs 41 um with 13.9 fF. The same
-leaf was the worst in the first build at 55.9 ps, inside the limit: the two trees differ in the
-order of leaf balancing, and the leaf's route came out longer. The ECO stage leaves clock cells as
-they are, so the slew was the same on the routed database before recovery.
+leaf is the worst, and inside the limit, in the first build (55.9 ps) and in the second clone of
+680b2fc (55.7 ps, with 13.1 fF of wire, in a sign-off run of the clock check alone). That clone's
+top differs from the release run's in two mirrored flops, and its route of this leaf differs. The
+leaf thus stands near the limit in every build, and the release run's route took it over. The ECO
+stage leaves clock cells as they are, so the slew was the same on the routed database before
+recovery.
 
 The fix (07d7299) is a step of the ECO stage. It reads every register clock pin's slew at TT in a
 session of its own, moves the buffer of each leaf over 55 ps to the middle of its sinks, routes

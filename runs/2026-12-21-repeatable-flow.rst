@@ -274,8 +274,9 @@ Wire length (um)                      488,513         488,330         183
 
 The spread is of the size that the first release build showed, where leaf balancing also
 differed: two mirrored flops of 8,379 move setup at sign-off by 8 ps. Both tops pass setup and
-hold at sign-off; the release run's top misses the clock slew at TT on one leaf (run record
-*Release 1.0*), which the second clone's run did not check.
+hold at sign-off. The release run's top misses the clock slew at TT on one leaf, 71.2 ps against
+60 ps (run record *Release 1.0*); a run of the clock check alone on the second clone's top gives
+55.7 ps on the same leaf, which passes.
 
 Not checked
 -----------

@@ -50,9 +50,11 @@ What is closed:
 
 What is open:
 
-- The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The ECO stage's step
-  that moves the leaf's buffer has moved it on a copy of the release database; its routing, a
-  rebuild and a sign-off are open.
+- The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The same leaf gives
+  55.7 ps in a second build of the same commit, whose top differs in two mirrored flops, and
+  55.9 ps in the first release build of 9e5d6af: it stands near the limit in every build. The ECO
+  stage's step that moves the leaf's buffer has moved it on a copy of the release database; its
+  routing, a rebuild and a sign-off are open.
 - The top's flow repeats through scan stitching and not to the end of its tree stage. Our two
   causes are fixed; the third is OpenROAD's `optimize_mirroring`, which visits nets of equal length
   in an order that follows heap addresses. Two clean builds of 680b2fc differ in the orientation of
