@@ -162,6 +162,11 @@ block's registers are clocked later than its pin (integration notes, section Por
 Not checked
 -----------
 
-- The ECO stage's clock leaf step was not built into a release run, so release 1.0 is open.
+- The ECO stage's clock leaf step was not built into a release run, so release 1.0 is open. On
+  the copy of the release database, and again in the release run's clone brought to 07d7299, its
+  detailed route of the two moved nets reads the whole top again: its first pass took about
+  35 minutes and left 2,717 violations, and its second was still running 30 minutes later, with
+  1,280 left, when this record was written. Whether it ends with none, and the slew and timing
+  that it gives, are not known yet.
 - The TT views were written but not read back.
 - ``runs/signoff.csv`` was not written again from this run; its figures are the first build's.
