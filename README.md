@@ -94,6 +94,12 @@ windows, chosen by the command. Timing and power that touch the SRAMs rest on th
 Liberty views, so those figures are estimates. Its power figure counts each SRAM twice, once by
 its Liberty view and once at the stated 8 mW or 2 mW that the IR-drop analysis assumes.
 
+Two figures in `signoff/*.limits.toml` differ from the requirements. The size limits, 48,000 cells
+for the tile and 32,000 for the top, are twice the requirements' estimates of 24,000 and 16,000;
+both levels stay far below them, so nothing fails under them. The SRAM power of 8 mW and 2 mW is
+added to what each SRAM's Liberty view already states, so the power figure holds each SRAM twice,
+as above.
+
 ## Using the repository
 
 | Command | What it does |
