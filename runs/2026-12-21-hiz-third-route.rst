@@ -116,19 +116,19 @@ cause of that difference has not been traced.
 Own checks
 ----------
 
-=======================  ==================================  ==================================
-Check                    Second route                        Third route
-=======================  ==================================  ==================================
-Insertion, SS            504.2 ps                            506.6 ps (TT 390.8, FF 325.1)
-Skew over both levels    114.5 ps (SS), 76.8 (TT), 61.4 (FF) 84.6 ps (SS), 56.3 (TT), 42.4 (FF)
-Port registers           21.3 ps (SS), 16.9 ps (FF)          17.6 ps (SS), 13.3 ps (FF)
-Flat timing, func SS     setup -157.5 ps, hold +20.3 ps      setup +5.9 ps, hold +18.8 ps
-Flat timing, func FF     setup -1.8 ps, hold +2.5 ps         setup +189.7 ps, hold +6.4 ps
-Flat timing, shift       pass at SS and FF                   hold +22.5 ps (SS), +9.1 ps (FF)
-Vt, top                  SLVT 6.0%, RVT 58.7%, 42.7 uW       SLVT 5.5%, LVT 34.6%, RVT 59.9%,
-                                                             40.5 uW at TT
-Scan shift, top          40 chains pass                      40 chains pass, broken copy rejected
-=======================  ==================================  ==================================
+=======================  ======================================  ====================================
+Check                    Second route                            Third route
+=======================  ======================================  ====================================
+Insertion, SS            504.2 ps                                506.6 ps (TT 390.8, FF 325.1)
+Skew over both levels    114.5 ps (SS), 76.8 (TT), 61.4 (FF)     84.6 ps (SS), 56.3 (TT), 42.4 (FF)
+Port registers           21.3 ps (SS), 16.9 ps (FF)              17.6 ps (SS), 13.3 ps (FF)
+Flat timing, func SS     setup -157.5 ps, hold +20.3 ps          setup +5.9 ps, hold +18.8 ps
+Flat timing, func FF     setup -1.8 ps, hold +2.5 ps             setup +189.7 ps, hold +6.4 ps
+Flat timing, shift       pass at SS and FF                       hold +22.5 ps (SS), +9.1 ps (FF)
+Vt, top                  SLVT 6.0%, RVT 58.7%, 42.7 uW           SLVT 5.5%, LVT 34.6%, RVT 59.9%,
+                                                                 40.5 uW at TT
+Scan shift, top          40 chains pass                          40 chains pass, broken copy rejected
+=======================  ======================================  ====================================
 
 The skew over both levels now runs from ``g_bank[0]``'s clock pin (386.9 ps) to a flop of tile 5
 (471.5 ps). The SRAM clock pins arrive at 361 to 431 ps and the top's registers within 39.7 ps of
