@@ -95,9 +95,8 @@ recovery.
 The fix (07d7299) is a step of the ECO stage. It reads every register clock pin's slew at TT in a
 session of its own, moves the buffer of each leaf over 55 ps to the middle of its sinks, routes
 both of its nets again, and fails if any clock pin is left over 60 ps. On a copy of the release
-run's routed database it picked this one leaf and moved its buffer. Its detailed route, which
-reads the whole block again, had not finished when this record was written, and the step has not
-been through a release run.
+run's routed database it picked this one leaf and moved its buffer, but its detailed route did not
+finish (section Not checked), and the step has not been through a release run.
 
 Notes from the runs that bear on the figures:
 
@@ -163,10 +162,14 @@ Not checked
 -----------
 
 - The ECO stage's clock leaf step was not built into a release run, so release 1.0 is open. On
-  the copy of the release database, and again in the release run's clone brought to 07d7299, its
-  detailed route of the two moved nets reads the whole top again: its first pass took about
-  35 minutes and left 2,717 violations, and its second was still running 30 minutes later, with
-  1,280 left, when this record was written. Whether it ends with none, and the slew and timing
-  that it gives, are not known yet.
+  a copy of the release run's routed database, at 8 threads beside other runs, its detailed route
+  of the moved buffer's nets worked over the whole top: its first pass took 36 minutes and left
+  2,717 violations, the second 46 minutes and left 732, and the third stopped with DRT-1231 (no
+  access point at ``u_result.g_entry[11].data[16]$_DFF_P_/SI``, a pin of a net that the step had
+  not touched). The stage then destroys that net's wires and routes again from the first pass, and
+  that second attempt was stopped at the end of the session, 112 minutes after the stage began,
+  as was the same stage in the release run's clone brought to 07d7299. So the step's slew, timing
+  and violations after routing are not known. Moving the leaf's buffer in the tree stage, before
+  any routing, would avoid the reroute, at the cost of a new build of the top from that stage.
 - The TT views were written but not read back.
 - ``runs/signoff.csv`` was not written again from this run; its figures are the first build's.

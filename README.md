@@ -53,8 +53,11 @@ What is open:
 - The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The same leaf gives
   55.7 ps in a second build of the same commit, whose top differs in two mirrored flops, and
   55.9 ps in the first release build of 9e5d6af: it stands near the limit in every build. The ECO
-  stage's step that moves the leaf's buffer has moved it on a copy of the release database; its
-  routing, a rebuild and a sign-off are open.
+  stage's step that moves the leaf's buffer has moved it on a copy of the release database, but
+  its detailed route worked over the whole top for almost two hours, stopped once on a pin
+  without an access point and had not finished when it was stopped (run record *Release 1.0*).
+  Moving the buffer in the tree stage, before routing, is the other way; either needs a new
+  build of the top and a release run.
 - The top's flow repeats through scan stitching and not to the end of its tree stage. Our two
   causes are fixed; the third is OpenROAD's `optimize_mirroring`, which visits nets of equal length
   in an order that follows heap addresses. Two clean builds of 680b2fc differ in the orientation of
