@@ -167,7 +167,7 @@ Not checked
   2,717 violations, the second 46 minutes and left 732, and the third stopped with DRT-1231 (no
   access point at ``u_result.g_entry[11].data[16]$_DFF_P_/SI``, a pin of a net that the step had
   not touched). The stage then destroys that net's wires and routes again from the first pass, and
-  that second attempt was stopped at the end of the session, 112 minutes after the stage began,
+  that second attempt, begun 112 minutes after the stage, was stopped unfinished 11 minutes later,
   as was the same stage in the release run's clone brought to 07d7299. So the step's slew, timing
   and violations after routing are not known. Moving the leaf's buffer in the tree stage, before
   any routing, would avoid the reroute, at the cost of a new build of the top from that stage.
