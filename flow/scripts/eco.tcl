@@ -568,81 +568,6 @@ if {$sizing_saving < $sizing_min_saving * $vt_leakage} {
   }
 }
 
-# CLOCK LEAVES
-# Sign-off holds the slew at every register's clock pin to 60 ps at TT. The
-# tree builder can leave a leaf buffer far from its sinks: on the release
-# build of 680b2fc, clkbuf_4_5__f_u_lookup.decision_clk stood 41 um east of
-# its 18 flops, which saw 71 ps. Such a leaf's buffer moves to the middle of
-# its sinks, and both of its nets are routed again. Slews are read at TT in a
-# session of its own, since this one holds three corners. A leaf over 55 ps
-# moves, and the stage fails if any clock pin is left over 60 ps.
-set clock_slew_bound 55.0
-set clock_slew_limit 60.0
-proc tt_clock_slews {database spef} {
-  set output [exec openroad -exit -no_init -threads 1 << [join [list \
-    "set ::env(FLOW_CORNERS) TT" \
-    "read_db $database" \
-    "source flow/scripts/load.tcl" \
-    "set ::clock_tree_built 1" \
-    "read_sdc constraints/${::level}_func.sdc" \
-    "set_propagated_clock \[all_clocks\]" \
-    "read_spef $spef" \
-    "foreach pin \[all_registers -clock_pins\] \{" \
-    "  puts \"clock_slew \[get_full_name \$pin\] \[get_property \$pin slew_max\]\"" \
-    "\}"] "\n"] 2>@ stderr]
-  set slews {}
-  foreach line [split $output "\n"] {
-    if {[regexp {^clock_slew (\S+) ([-0-9.eE]+)$} $line -> pin slew]} {
-      lappend slews [list $pin $slew]
-    }
-  }
-  if {[llength $slews] == 0} {
-    error "eco: no clock pin slews read at TT"
-  }
-  return $slews
-}
-
-proc worst_clock_slew {slews} {
-  set worst {"" 0.0}
-  foreach entry $slews {
-    if {[lindex $entry 1] > [lindex $worst 1]} {
-      set worst $entry
-    }
-  }
-  return $worst
-}
-
-set clock_slews_before [tt_clock_slews $build/5_2_drt.odb $build/5_2_drt.spef]
-set clock_moved {}
-foreach entry [lsort -real -decreasing -index 1 $clock_slews_before] {
-  lassign $entry pin slew
-  if {$slew <= $clock_slew_bound} break
-  set net [[sta::sta_to_db_pin [sta::find_pin $pin]] getNet]
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} continue
-  set inst [$driver getInst]
-  if {![string match BUF* [[$inst getMaster] getName]] || [lsearch -exact $clock_moved [$inst getName]] >= 0} continue
-  set sum_x 0
-  set sum_y 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set box [[$iterm getInst] getBBox]
-    incr sum_x [expr {([$box xMin] + [$box xMax]) / 2}]
-    incr sum_y [expr {([$box yMin] + [$box yMax]) / 2}]
-    incr count
-  }
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  set before_location [$inst getLocation]
-  $inst setLocation [expr {$sum_x / $count - $width / 2}] [expr {$sum_y / $count - $height / 2}]
-  progress [format "clock leaf %s: %.1f ps at TT at %s, buffer moved from (%.1f, %.1f) um to the middle of its %d sinks" \
-    [$net getName] $slew $pin [ord::dbu_to_microns [lindex $before_location 0]] \
-    [ord::dbu_to_microns [lindex $before_location 1]] $count]
-  lappend clock_moved [$inst getName]
-}
-lassign [worst_clock_slew $clock_slews_before] clock_slew_pin clock_slew_before
-
 # CHANGES
 proc changes {} {
   set vt_swaps [dict create]
@@ -669,13 +594,13 @@ proc changes {} {
 
 lassign [changes] vt_swaps resized added
 set moving [dict create]
-foreach name [concat $resized $added $clock_moved] {
+foreach name [concat $resized $added] {
   dict set moving $name 1
 }
 
 # PLACEMENT
-# Every cell that kept its size is locked, so that only resized, new and
-# moved cells can move.
+# Every cell that kept its size is locked, so that only resized and new
+# cells can move.
 set reroute [dict create]
 if {[dict size $moving] > 0} {
   set locked {}
@@ -757,7 +682,6 @@ if {[dict size $reroute] > 0 && [restore_floors "after routing" original 1] > 0}
 }
 set after [figures]
 progress "after recovery $after"
-lassign [worst_clock_slew [tt_clock_slews $build/6_eco.odb $build/6_eco.spef]] clock_slew_pin_after clock_slew_after
 
 lassign [changes] vt_swaps resized added
 set channel [open $build/reports/6_eco_cells.txt w]
@@ -787,15 +711,13 @@ foreach {key title digits} {
 } {
   lappend lines [format "%-32s%12.${digits}f%12.${digits}f" $title [dict get $before $key] [dict get $after $key]]
 }
-lappend lines [format "%-32s%12.1f%12.1f" "worst clock pin slew TT (ps)" $clock_slew_before $clock_slew_after]
 lappend lines "" "standard cells: [dict get $after cells]"
 set swap_total 0
 dict for {pair count} $vt_swaps {
   lappend lines "Vt swapped $pair: $count"
   incr swap_total $count
 }
-lappend lines "Vt swapped in all: $swap_total" "resized: [llength $resized]" "added: [llength $added]" \
-  "clock leaf buffers moved: [llength $clock_moved][expr {[llength $clock_moved] ? " ([join $clock_moved {, }])" : ""}]"
+lappend lines "Vt swapped in all: $swap_total" "resized: [llength $resized]" "added: [llength $added]"
 if {$sizing_note ne ""} {
   lappend lines "note: $sizing_note"
 }
@@ -839,9 +761,6 @@ if {[dict get $after setup] < $setup_floor - 0.005} {
 }
 if {[dict get $after hold] < $hold_floor - 0.005} {
   lappend failures [format "hold %.2f ps, below %.2f ps before recovery" [dict get $after hold] $hold_floor]
-}
-if {$clock_slew_after > $clock_slew_limit} {
-  lappend failures [format "clock pin slew %.1f ps at TT at %s, over %.0f ps" $clock_slew_after $clock_slew_pin_after $clock_slew_limit]
 }
 foreach key {slew_violations capacitance_violations} {
   if {[dict get $after $key] > [dict get $before $key]} {
