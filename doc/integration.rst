@@ -314,9 +314,8 @@ The tile gives SIGNOFF PASS under the release bars, with +16.3 ps of setup at SS
 hold at FF. The top gives +8.8 ps of setup at SS and +3.5 ps of hold at FF in both modes at every
 corner, and SIGNOFF FAIL on one check: the slew at the 18 register clock pins of one leaf of the
 gated clock ``u_lookup.decision_clk`` is 71.2 ps at TT, against the command's 60 ps. The tree
-builder left that leaf's buffer 41 um from its flops. The flow's ECO stage now moves such a buffer
-to its flops and routes its nets again; that step has not been through a release run, so the block
-is not yet signed off. Our own checks on the top give:
+builder left that leaf's buffer 41 um from its flops. Its fix is open, so the block is not yet
+signed off. Our own checks on the top give:
 
 - ``make top-scan-shift`` shifts all 40 chains through the tile copies, and rejects a copy with top
   chain 33 and tile copy 5's chain 1 cut.

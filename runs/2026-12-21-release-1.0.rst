@@ -92,11 +92,13 @@ leaf thus stands near the limit in every build, and the release run's route took
 stage leaves clock cells as they are, so the slew was the same on the routed database before
 recovery.
 
-The fix (07d7299) is a step of the ECO stage. It reads every register clock pin's slew at TT in a
-session of its own, moves the buffer of each leaf over 55 ps to the middle of its sinks, routes
-both of its nets again, and fails if any clock pin is left over 60 ps. On a copy of the release
-run's routed database it picked this one leaf and moved its buffer, but its detailed route did not
-finish (section Not checked), and the step has not been through a release run.
+A fix was tried as a step of the ECO stage (07d7299). It read every register clock pin's slew at
+TT in a session of its own, moved the buffer of each leaf over 55 ps to the middle of its sinks,
+routed both of its nets again, and failed the stage if any clock pin was left over 60 ps. On a copy
+of the release run's routed database it picked this one leaf and moved its buffer, but its
+detailed route did not finish (section Not checked). With it, ``make signoff`` would spend hours
+more on the top and might not end, so the step was taken out again (a91bc4c), and the flow is the
+release run's.
 
 Notes from the runs that bear on the figures:
 
@@ -161,8 +163,8 @@ block's registers are clocked later than its pin (integration notes, section Por
 Not checked
 -----------
 
-- The ECO stage's clock leaf step was not built into a release run, so release 1.0 is open. On
-  a copy of the release run's routed database, at 8 threads beside other runs, its detailed route
+- The clock leaf's fix is open, so release 1.0 is open. On a copy of the release run's routed
+  database, with the tried ECO step and at 8 threads beside other runs, its detailed route
   of the moved buffer's nets worked over the whole top: its first pass took 36 minutes and left
   2,717 violations, the second 46 minutes and left 732, and the third stopped with DRT-1231 (no
   access point at ``u_result.g_entry[11].data[16]$_DFF_P_/SI``, a pin of a net that the step had

@@ -18,9 +18,8 @@ release bars and every check of our own (run record *Release 1.0*). `hiz_tile` g
 PASS**. `hiz` gives SIGNOFF FAIL on one check: the slew at 18 register clock pins at TT is 71.2 ps
 against the command's 60 ps, on one clock leaf whose buffer the tree builder left 41 um from its
 flops. All its other checks pass, and so does every check of our own, flat timing over both levels
-included. Commit 07d7299 adds a step to the ECO stage that moves such a buffer to the middle of its
-flops and routes its two nets again. That step has not yet been built into a release run, and the
-miss stands in `signoff/pending`.
+included. The miss stands in `signoff/pending`. The flow at the current commit is the release
+run's: every file that the build reads is as at 680b2fc.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -52,12 +51,12 @@ What is open:
 
 - The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The same leaf gives
   55.7 ps in a second build of the same commit, whose top differs in two mirrored flops, and
-  55.9 ps in the first release build of 9e5d6af: it stands near the limit in every build. The ECO
-  stage's step that moves the leaf's buffer has moved it on a copy of the release database, but
-  its detailed route worked over the whole top for almost two hours, stopped once on a pin
-  without an access point and had not finished when it was stopped (run record *Release 1.0*).
-  Moving the buffer in the tree stage, before routing, is the other way; either needs a new
-  build of the top and a release run.
+  55.9 ps in the first release build of 9e5d6af: it stands near the limit in every build. A step
+  of the ECO stage (07d7299) moved the leaf's buffer to its flops on a copy of the release
+  database, but its detailed route worked over the whole top for almost two hours,
+  stopped once on a pin without an access point and had not finished when it was stopped, so the
+  step was taken out again (run record *Release 1.0*). Moving the buffer in the tree stage, before
+  routing, is the other way; either needs a new build of the top and a release run.
 - The top's flow repeats through scan stitching and not to the end of its tree stage. Our two
   causes are fixed; the third is OpenROAD's `optimize_mirroring`, which visits nets of equal length
   in an order that follows heap addresses. Two clean builds of 680b2fc differ in the orientation of
