@@ -128,7 +128,7 @@ $(TILE)/3_1_gplace.odb: $(TILE_STAMPS)/3_1_gplace $(TILE)/2_5_pdn.odb
 
 # REPAIR AND LEGALIZATION
 $(TILE_STAMPS)/3_2_place: $(TILE_STAMPS)/3_1_gplace FORCE
-	@$(STAMP) $@ $< $(SHARED_TCL) flow/scripts/place.tcl
+	@$(STAMP) $@ $< $(SHARED_TCL) flow/scripts/place.tcl flow/scripts/mirror.tcl
 
 $(TILE)/3_2_place.odb: $(TILE_STAMPS)/3_2_place $(TILE)/3_1_gplace.odb
 	$(call openroad_stage,hiz_tile,3_2_place,flow/scripts/place.tcl)
@@ -142,7 +142,7 @@ $(TILE)/4_1_scan_stitch.odb: $(TILE_STAMPS)/4_1_scan_stitch $(TILE)/3_2_place.od
 
 # CLOCK TREE AND REPAIR AT SS AND FF
 $(TILE_STAMPS)/4_2_cts: $(TILE_STAMPS)/4_1_scan_stitch FORCE
-	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz_tile/cts.tcl
+	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz_tile/cts.tcl flow/scripts/mirror.tcl
 
 $(TILE)/4_2_cts.odb: $(TILE_STAMPS)/4_2_cts $(TILE)/4_1_scan_stitch.odb
 	$(call openroad_stage,hiz_tile,4_2_cts,flow/hiz_tile/cts.tcl)
@@ -401,7 +401,7 @@ $(TOP)/3_1_gplace.odb: $(TOP_STAMPS)/3_1_gplace $(TOP)/2_5_pdn.odb
 
 # REPAIR AND LEGALIZATION
 $(TOP_STAMPS)/3_2_place: $(TOP_STAMPS)/3_1_gplace FORCE
-	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz/place.tcl
+	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz/place.tcl flow/scripts/mirror.tcl
 
 $(TOP)/3_2_place.odb: $(TOP_STAMPS)/3_2_place $(TOP)/3_1_gplace.odb
 	$(call top_stage,3_2_place,flow/hiz/place.tcl)
@@ -415,7 +415,7 @@ $(TOP)/4_1_scan_stitch.odb: $(TOP_STAMPS)/4_1_scan_stitch $(TOP)/3_2_place.odb
 
 # CLOCK TREE AND REPAIR AT SS AND FF
 $(TOP_STAMPS)/4_2_cts: $(TOP_STAMPS)/4_1_scan_stitch FORCE
-	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz/cts.tcl flow/hiz/scan_order.tcl $(TOP_SDC)
+	@$(STAMP) $@ $< $(SHARED_TCL) flow/hiz/cts.tcl flow/scripts/mirror.tcl flow/hiz/scan_order.tcl $(TOP_SDC)
 
 $(TOP)/4_2_cts.odb: $(TOP_STAMPS)/4_2_cts $(TOP)/4_1_scan_stitch.odb
 	$(call top_stage,4_2_cts,flow/hiz/cts.tcl)

@@ -2,6 +2,7 @@ set ::env(FLOW_CORNERS) "SS FF"
 set input_db [expr {[info exists ::env(CTS_INPUT_DB)] ? $::env(CTS_INPUT_DB) : "build/hiz/4_1_scan_stitch.odb"}]
 read_db $input_db
 source flow/scripts/load.tcl
+source flow/scripts/mirror.tcl
 set output_dir [expr {[info exists ::env(CTS_OUTPUT_DIR)] ? $::env(CTS_OUTPUT_DIR) : $build}]
 file mkdir $output_dir/reports
 read_sdc constraints/hiz_func.sdc
@@ -235,6 +236,56 @@ set_wire_rc -clock -layer M5
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [join $tree_names " "] -root_buf $leaf_cell -buf_list $leaf_cell \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+
+# LEAF BUFFERS AT THEIR SINKS
+# The tree builder leaves each leaf buffer at its point of the H-tree, which
+# in the sparse gated trees lay up to 54 um from the registers that it
+# drives. On the release build of the previous flow, one such leaf (18
+# registers, its buffer 42 um from them, 13.9 fF of wire) gave a clock slew
+# of 71.2 ps at TT, over the limit of 60 ps. A leaf buffer more than
+# leaf_reach from the centre of its sinks' bounding box moves to that centre,
+# which shortens the longest wire to a sink. The centroid served worse: a
+# leaf with one register 80 um from its other eight took its buffer to the
+# eight and left the one at 66 ps. The long wire then lies ahead of the
+# buffer, on the net of the stronger buffer above, which drives only the few
+# buffers of the next level. Legalization follows at once.
+set leaf_reach 20.0
+set leaf_moves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} continue
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+      set xs {}
+      break
+    }
+    lassign [$iterm getAvgXY] found x y
+    lappend xs $x
+    lappend ys $y
+  }
+  if {![llength $xs]} continue
+  set inst [$driver getInst]
+  lassign [$driver getAvgXY] found x y
+  set centre_x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+  set centre_y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  set distance [ord::dbu_to_microns [expr {abs($x - $centre_x) + abs($y - $centre_y)}]]
+  if {$distance > $leaf_reach} {
+    lappend leaf_moves [list [$inst getName] $inst $centre_x $centre_y $distance [llength $xs]]
+  }
+}
+foreach move [lsort -index 0 $leaf_moves] {
+  lassign $move name inst centre_x centre_y distance count
+  set box [$inst getBBox]
+  $inst setLocation [expr {$centre_x - ([$box xMax] - [$box xMin]) / 2}] \
+    [expr {$centre_y - ([$box yMax] - [$box yMin]) / 2}]
+  puts [format "leaf buffer %s moved %.1f um to the middle of its %d sinks" $name $distance $count]
+}
+puts "leaf buffers moved: [llength $leaf_moves]"
+detailed_placement
 
 # LEAF BALANCING
 # The tree builder balances each listed net on its own, so the leaves are
@@ -568,7 +619,7 @@ unset_dont_use $hold_delay_cells
 repair_timing -hold -hold_margin 10 -setup_margin 10 -max_buffer_percent 40
 set_dont_use $hold_delay_cells
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

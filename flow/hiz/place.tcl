@@ -1,5 +1,6 @@
 read_db build/hiz/3_1_gplace.odb
 source flow/scripts/load.tcl
+source flow/scripts/mirror.tcl
 read_sdc constraints/hiz_func.sdc
 estimate_parasitics -placement
 set block [ord::get_db_block]
@@ -183,7 +184,7 @@ estimate_parasitics -placement
 # Hold waits for the clock tree.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

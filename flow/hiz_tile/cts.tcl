@@ -1,6 +1,7 @@
 set ::env(FLOW_CORNERS) "SS FF"
 read_db build/$::env(LEVEL)/4_1_scan_stitch.odb
 source flow/scripts/load.tcl
+source flow/scripts/mirror.tcl
 read_sdc constraints/${level}_func.sdc
 
 # CLOCK TREE
@@ -48,7 +49,7 @@ report_worst_slack -min >> $report
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 

@@ -1,5 +1,6 @@
 read_db build/$::env(LEVEL)/3_1_gplace.odb
 source flow/scripts/load.tcl
+source flow/scripts/mirror.tcl
 read_sdc constraints/${level}_func.sdc
 estimate_parasitics -placement
 
@@ -73,7 +74,7 @@ estimate_parasitics -placement
 # Hold waits for the clock tree.
 repair_timing -setup -setup_margin 10 -repair_tns 100
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 estimate_parasitics -placement
 
