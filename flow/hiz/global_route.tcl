@@ -37,6 +37,31 @@ global_route -end_incremental -congestion_report_file $build/reports/5_1_grt_con
 # tile 7 20 ps short of setup.
 set hold_delay_cells [get_lib_cells {*/HB1xp67_ASAP7_75t_* */HB2xp67_ASAP7_75t_*}]
 estimate_parasitics -global_routing
+
+# HOLD BUFFERS THAT ROUTING MADE LATE
+# The tree stage puts in hold buffers on placement estimates. On one build a
+# delay cell went in ahead of a repeater chain that takes one write data bit
+# to three banks, where it met 6.4 fF and 150 ps of slew, so the far bank
+# missed setup by 21 ps while the near banks kept 55 ps of hold at FF. The
+# hold repair would not move it, and the setup repair does not remove hold
+# buffers. A hold buffer whose output misses the setup margin in function is
+# taken out here, and the hold repair below puts back what is still needed
+# past the fork, on the loads that have setup slack to spare.
+set_case_analysis 0 [get_ports scan_en]
+set late_buffers {}
+foreach cell [get_cells -quiet hold*] {
+  set name [get_full_name $cell]
+  if {[get_property [get_pins $name/Y] slack_max] < 15.0} {
+    lappend late_buffers $name
+  }
+}
+unset_case_analysis [get_ports scan_en]
+puts "hold buffers taken out ahead of setup repair: [llength $late_buffers]"
+if {[llength $late_buffers]} {
+  remove_buffers {*}$late_buffers
+  estimate_parasitics -global_routing
+}
+
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin 15 -repair_tns 100
 unset_case_analysis [get_ports scan_en]

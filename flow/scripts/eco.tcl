@@ -422,6 +422,72 @@ proc restore_floors {step table flavour_only} {
   return $total
 }
 
+# SETUP FIX
+# A routed block that misses setup in function first takes faster flavours
+# (RVT to LVT to SLVT) on the cells of its failing paths, the port and macro
+# cones included. The flavours share one layout, so no wire moves. Registers
+# and clock cells keep theirs, because a register's flavour moves its clock
+# neighbours. A swap stays only where the worst path through the cell gains
+# and hold at FF stays at or above its figure before the fix. The recovery
+# below then holds the new figures.
+set fix_swaps {}
+if {$setup_floor < 0.0} {
+  set tried [dict create]
+  foreach round {1 2 3 4 5 6} {
+    scan_enable_low 1
+    set ends [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1]
+    set cells {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set master [$inst getMaster]
+        if {[$master getType] ni $standard_types || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} continue
+        set clock_driver 0
+        foreach output [output_pins $inst] {
+          if {[sta::is_clock $output]} {
+            set clock_driver 1
+          }
+        }
+        if {!$clock_driver} {
+          lappend cells $inst
+        }
+      }
+    }
+    scan_enable_low 0
+    if {![llength $ends] || ![llength $cells]} break
+    foreach inst $cells {
+      set master [$inst getMaster]
+      regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base flavour
+      set pins [output_pins $inst]
+      scan_enable_low 1
+      set slack [cell_slack $pins]
+      scan_enable_low 0
+      foreach target [expr {$flavour eq "R" ? {L SL} : {SL}}] {
+        $inst swapMaster [$db findMaster $base$target]
+        scan_enable_low 1
+        set gained [expr {[cell_slack $pins] > $slack + 0.005}]
+        scan_enable_low 0
+        if {$gained && [worst_hold] >= $hold_floor - 0.005} {
+          lappend fix_swaps [list [$inst getName] [$master getName] $base$target]
+          break
+        }
+        $inst swapMaster $master
+      }
+    }
+    progress "setup fix round $round: [llength $ends] failing endpoints, [llength $fix_swaps] cells swapped so far, worst setup [format %.2f [worst_setup]] ps"
+  }
+  set fixed [figures]
+  progress "after setup fix $fixed"
+  set setup_floor [dict get $fixed setup]
+  set hold_floor [dict get $fixed hold]
+}
+
 # VT RECOVERY
 # Each cell in turn, from the most setup slack down, goes to RVT, or from
 # SLVT to LVT where RVT costs too much, and keeps the new flavour only if
@@ -712,6 +778,15 @@ foreach {key title digits} {
   lappend lines [format "%-32s%12.${digits}f%12.${digits}f" $title [dict get $before $key] [dict get $after $key]]
 }
 lappend lines "" "standard cells: [dict get $after cells]"
+if {[info exists fixed]} {
+  lappend lines [format "setup fix: %d cells to a faster flavour, setup %.2f ps and hold %.2f ps after it" \
+    [llength $fix_swaps] [dict get $fixed setup] [dict get $fixed hold]]
+  foreach swap $fix_swaps {
+    lappend lines "  [join $swap { }]"
+  }
+} else {
+  lappend lines "setup fix: not needed"
+}
 set swap_total 0
 dict for {pair count} $vt_swaps {
   lappend lines "Vt swapped $pair: $count"
