@@ -425,11 +425,12 @@ proc restore_floors {step table flavour_only} {
 # SETUP FIX
 # A routed block that misses setup in function first takes faster flavours
 # (RVT to LVT to SLVT) on the cells of its failing paths, the port and macro
-# cones included. The flavours share one layout, so no wire moves. Registers
-# and clock cells keep theirs, because a register's flavour moves its clock
-# neighbours. A swap stays only where the worst path through the cell gains
-# and hold at FF stays at or above its figure before the fix. The recovery
-# below then holds the new figures.
+# cones included. The flavours share one layout, so no wire moves. Clock
+# cells keep theirs. A swap stays only where the worst path through the cell
+# gains and hold at FF stays at or above its figure before the fix, and a
+# register's swap also only where the worst setup does not fall, since its
+# flavour moves its clock neighbours. The recovery below then holds the new
+# figures.
 set fix_swaps {}
 if {$setup_floor < 0.0} {
   set tried [dict create]
@@ -446,7 +447,7 @@ if {$setup_floor < 0.0} {
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
         set master [$inst getMaster]
-        if {[$master getType] ni $standard_types || [$master isSequential] || [$inst isDoNotTouch]} continue
+        if {[$master getType] ni $standard_types || [$inst isDoNotTouch]} continue
         if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} continue
         set clock_driver 0
         foreach output [output_pins $inst] {
@@ -464,15 +465,22 @@ if {$setup_floor < 0.0} {
     foreach inst $cells {
       set master [$inst getMaster]
       regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base flavour
-      set pins [output_pins $inst]
+      set pins [timed_pins $inst]
+      set register [$master isSequential]
       scan_enable_low 1
       set slack [cell_slack $pins]
       scan_enable_low 0
+      if {$register} {
+        set worst [worst_setup]
+      }
       foreach target [expr {$flavour eq "R" ? {L SL} : {SL}}] {
         $inst swapMaster [$db findMaster $base$target]
         scan_enable_low 1
         set gained [expr {[cell_slack $pins] > $slack + 0.005}]
         scan_enable_low 0
+        if {$gained && $register} {
+          set gained [expr {[worst_setup] >= $worst - 0.005}]
+        }
         if {$gained && [worst_hold] >= $hold_floor - 0.005} {
           lappend fix_swaps [list [$inst getName] [$master getName] $base$target]
           break
