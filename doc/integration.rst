@@ -7,10 +7,9 @@ section Outlines at RTL freeze). It contains eight hardened tester tiles and ele
 It has 724 signal pins on its west, east and north edges, with the core clock at the southwest
 corner. Signals use M1 to M7, and the supply pins are the block's M9 straps.
 
-Unless a figure says otherwise, it comes from the release run of commit 680b2fc (run record
-*Release 1.0*), which gives SIGNOFF PASS for the tile and misses one check at the top (section
-Status). The pin positions, supply straps and timing at the pins were read from that build's
-hand-off views by ``make handoff-read``.
+Unless a figure says otherwise, it comes from the release run of commit 145944d (run record *Release
+1.0*), which gives SIGNOFF PASS at both levels (section Status). The pin positions, supply straps
+and timing at the pins were read from that build's hand-off views by ``make handoff-read``.
 
 Pins
 ----
@@ -61,9 +60,9 @@ North    fills ``fill_*``                      258    clk_core     470 ps
 =======  ====================================  =====  ===========  ==========================
 
 The budgets count from the mean arrival of the clock at the block's 817 port registers, not from
-its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 443.3 ps
-after the edge at ``clk_core`` at SS, 347.5 ps at TT and 292.3 ps at FF. At SS every port
-register is within 15.6 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
+its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 447.9 ps
+after the edge at ``clk_core`` at SS, 352.4 ps at TT and 297.3 ps at FF. At SS every port
+register is within 20.1 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
 exactly these budgets. Where a neighbour's registers are clocked earlier or later, the budget on
 its side moves by the difference.
 
@@ -76,9 +75,9 @@ the following for the result codes and the block input's plane:
 ===============================================  ====================  ====================
 Figure at the pins (4 fF on each output)         SS                    FF
 ===============================================  ====================  ====================
-``clk_core`` to ``res_code``, 64 of 64 bits      608.7 to 690.2 ps     368.5 to 407.1 ps
-Setup at ``blk_plane``, 114 of 114 bits          -232.3 to -129.5 ps   -198.4 to -152.4 ps
-Hold at ``blk_plane``, 114 of 114 bits           191.0 to 293.5 ps     184.4 to 229.7 ps
+``clk_core`` to ``res_code``, 64 of 64 bits      609.1 to 691.0 ps     368.9 to 403.8 ps
+Setup at ``blk_plane``, 114 of 114 bits          -234.2 to -126.4 ps   -196.2 to -155.1 ps
+Hold at ``blk_plane``, 114 of 114 bits           187.5 to 296.1 ps     188.4 to 225.6 ps
 ===============================================  ====================  ====================
 
 A setup figure below zero lets the data arrive that long after the edge at the pin, because the
@@ -98,22 +97,22 @@ the release run the clock report gives:
 =========================================  ========  ========  ========
 Figure (ps)                                SS        TT        FF
 =========================================  ========  ========  ========
-Insertion, latest sink                     506.0     390.3     330.0
-Skew over both levels                      82.8      55.5      46.3
-Port registers, mean arrival               443.3     347.5     292.3
-Port registers, farthest from the mean     15.6      14.7      15.2
+Insertion, latest sink                     506.8     401.3     343.5
+Skew over both levels                      84.6      66.4      59.9
+Port registers, mean arrival               447.9     352.4     297.3
+Port registers, farthest from the mean     20.1      20.8      22.3
 =========================================  ========  ========  ========
 
-At SS the tile copies' clock pins are reached at 259.2 to 281.8 ps, the tile flops at 399.5 to
-506.0 ps, the top's registers at 393.1 to 495.5 ps and the SRAM clock pins at 362.5 to 447.1 ps.
+At SS the tile copies' clock pins are reached at 259.8 to 280.9 ps, the tile flops at 399.8 to
+506.8 ps, the top's registers at 398.5 to 503.0 ps and the SRAM clock pins at 361.4 to 445.4 ps.
 The tree is the designed trunk of the floorplan note, section Clock. The chip's spine only has to
 deliver the edge at the corner pin, and the neighbours must plan for the block's insertion above
 when they balance their own trees.
 
-Each Liberty view also carries a clock tree path at ``clk_core`` (min 375.8 ps and max 279.1 ps
-at SS, min 254.1 ps and max 311.1 ps at FF). These figures do not match the clock report, and at
-SS the maximum is below the minimum. A tool that balances the chip's tree on them would place the
-block's registers wrongly, so the chip's tree must be balanced on the clock report's figures. With
+Each Liberty view also carries a clock tree path at ``clk_core`` (min 374.7 ps and max 472.1 ps
+at SS, min 252.6 ps and max 324.0 ps at FF). These figures do not match the clock report. A tool
+that balances the chip's tree on them would place the block's registers wrongly, so the chip's
+tree must be balanced on the clock report's figures. With
 an ideal clock at the chip level, OpenSTA also subtracts the clock tree path from every arc, so the
 chip-level timing must propagate the clock.
 
@@ -142,7 +141,7 @@ less than its share:
 Rail     Top (limit 2.0%)       Tile (limit 1.0%)      Block, summed   Unused of 3%
 =======  =====================  =====================  ==============  ===============
 VDD      1.39%                  0.27%                  1.66%           1.34%
-VSS      1.54%                  0.27%                  1.81%           1.19%
+VSS      1.53%                  0.27%                  1.80%           1.20%
 =======  =====================  =====================  ==============  ===============
 
 The top's worst drop is at the register files at the west end of the band. The tile's sign-off
@@ -158,16 +157,18 @@ testbench's sustained workload. A tile's cells draw 4.39 mW there, and the top's
 from their Liberty views. With the stated figures alone the block draws about 122 mW.
 
 The cells are held to at most 35% SLVT and at least 30% RVT at every level. Both levels close
-timing first and then move cells toward RVT in the post-route ECO stage. The hand-off's Vt report
-gives the shares and the leakage at TT before and after that recovery:
+timing first and then move cells toward RVT in the post-route ECO stage. Each level's ECO report,
+which the hand-off's Vt report carries, gives the shares and the standard cells' leakage at TT
+before and after that recovery (the Vt report's own summary counts slightly less leakage at the
+top, 40.0 and 23.6 uW):
 
 ==========  ================  ===================================  ================
 Level       Build             SLVT, LVT, RVT                       Leakage at TT
 ==========  ================  ===================================  ================
-hiz_tile    before recovery   12.5%, 18.9%, 68.6%                  19.60 uW
-hiz_tile    after recovery    0.1%, 11.4%, 88.5%                   4.74 uW
-hiz         before recovery   6.4%, 39.8%, 53.8%                   41.28 uW
-hiz         after recovery    3.5%, 26.4%, 70.2%                   24.86 uW
+hiz_tile    before recovery   12.4%, 18.9%, 68.7%                  19.39 uW
+hiz_tile    after recovery    0.0%, 9.5%, 90.5%                    3.88 uW
+hiz         before recovery   6.3%, 39.9%, 53.8%                   41.37 uW
+hiz         after recovery    3.3%, 26.5%, 70.2%                   24.45 uW
 ==========  ================  ===================================  ================
 
 Resets
@@ -304,23 +305,21 @@ places the abstract on a floorplan and times the pins. It fails if any output la
 clock-to-output arc or any ``blk_plane`` bit its setup and hold checks. ``make handoff-read-bad``
 shows that it rejects a copy of the slow view whose ``res_code`` arcs have been removed.
 
-The release run's hand-off came from commit 680b2fc with a clean working tree; its checksums are
+The release run's hand-off came from commit 145944d with a clean working tree; its checksums are
 in its ``MANIFEST`` (run record *Release 1.0*).
 
 Status
 ------
 
-The tile gives SIGNOFF PASS under the release bars, with +16.3 ps of setup at SS and +10.6 ps of
-hold at FF. The top gives +8.8 ps of setup at SS and +3.5 ps of hold at FF in both modes at every
-corner, and SIGNOFF FAIL on one check: the slew at the 18 register clock pins of one leaf of the
-gated clock ``u_lookup.decision_clk`` is 71.2 ps at TT, against the command's 60 ps. The tree
-builder left that leaf's buffer 41 um from its flops. Its fix is open, so the block is not yet
-signed off. Our own checks on the top give:
+Release 1.0 is signed off at 145944d. Both levels give SIGNOFF PASS under the release bars: the
+tile with +6.4 ps of setup at SS and +9.3 ps of hold at FF, the top with +10.9 ps and +1.5 ps in
+both modes at every corner, and the worst register clock pin slew at the top is 40.1 ps at TT
+against 60 ps. Our own checks on the top give:
 
 - ``make top-scan-shift`` shifts all 40 chains through the tile copies, and rejects a copy with top
   chain 33 and tile copy 5's chain 1 cut.
 - ``make check-clocks`` gives the figures in section Clock.
-- ``make check-flat-timing`` passes: setup +8.7 ps at func SS, hold +4.4 ps at func FF, and in
+- ``make check-flat-timing`` passes: setup +8.1 ps at func SS, hold +1.3 ps at func FF, and in
   shift at SS and FF.
 - ``make check-vt`` gives the shares in section Power.
 - ``make handoff-read`` reads the views at SS and FF, with every output arc and every ``blk_plane``

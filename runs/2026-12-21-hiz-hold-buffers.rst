@@ -68,7 +68,7 @@ columns was not needed, since 44 buffers remained on those links.
 After
 -----
 
-The release build of 680b2fc (run record *Release 1.0*) has both changes and, at the hold repair
+The release build of 680b2fc (run record *Release 1.0: builds of 9e5d6af and 680b2fc*) has both changes and, at the hold repair
 of the tree and global route stages, the setup repair's margin at each buffer's loads. Its tree
 stage, with placement parasitics, gives the same classes as the first release build of 9e5d6af:
 
@@ -110,14 +110,42 @@ limits that the flow does not set: the interface's minimum input delay and the S
 One delay cell gives the delay of two or three of the smallest buffers, which halved the count on
 the input ports.
 
-The release top's sign-off run gives +3.5 ps of hold at FF (run record *Release 1.0*), against
+The release top's sign-off run gives +3.5 ps of hold at FF (run record *Release 1.0: builds of 9e5d6af and 680b2fc*), against
 +6.4 ps for the third route and +2.0 ps for the first release build. The ECO stage's figure on the
 same database, with the flow's constraints and the scan enable free, is +5.75 ps.
+
+Release run of 145944d
+----------------------
+
+The release run (run record *Release 1.0*) adds two steps that touch hold buffers. Global route
+takes out each hold buffer whose output misses the setup margin in function before its setup
+repair (5 in this run), and the ECO stage's setup fix may give a hold buffer on a failing path a
+faster flavour (4 here). Classed as above, on the tree stage with placement parasitics and on the
+final database with its extracted parasitics at FF:
+
+==================================  ==========  ==========  ===================================
+Path                                Tree stage  Final       Cause
+==================================  ==========  ==========  ===================================
+Input port to flop                  1,173       1,278       minimum input delay of 0 ps
+Flop to SRAM input                  423         544         SRAM hold time
+Scan, within a tap column           363         401         launch and capture on two clock
+                                                            leaves
+Functional, within a tap column     115         184         launch and capture on two clock
+                                                            leaves (183), one leaf (1)
+Scan, across tap columns            47          49          launch and capture on two clock
+                                                            leaves
+All                                 2,121       2,456
+==================================  ==========  ==========  ===================================
+
+Global route inserted 340 and took out 5, and the final database holds 2,456 of the top's 22,153
+standard cells, against 2,492 of 22,184 in the release run of 680b2fc and 5,881 in the third
+route. It ends global route at +6.52 ps of setup with the scan enable low and +6.93 ps of hold.
 
 Not checked
 -----------
 
-- The classes were counted on the first clone's top of each release build. The second clones'
-  tops differ from the tree stage's last step on (run record *Repeatable flow*) and were not
-  classed.
+- The classes were counted on the first clone's top of the builds of 9e5d6af and 680b2fc, whose
+  second clones' tops differ from the tree stage's last step on, and on the second clone's top of
+  the release run of 182cced, which is the same as the first at every stage (run record
+  *Repeatable flow*).
 - A lock-up latch between columns was not tried.

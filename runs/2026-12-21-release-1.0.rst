@@ -1,5 +1,5 @@
-Release 1.0
-===========
+Release 1.0: builds of 9e5d6af and 680b2fc
+==========================================
 
 Both levels were built twice from clean checkouts with every flow change of the closure work:
 outlines fixed at freeze, synthesis sorted after splitnets, the top's chains re-walked by clock
@@ -7,7 +7,8 @@ leaf after the tree, hold repair with the HB1 and HB2 delay cells and the setup 
 post-route ECO stage with Vt recovery at both levels. The release run is the second build, of
 680b2fc. Its tile gives SIGNOFF PASS under the release bars. Its top gives SIGNOFF FAIL on one
 check, the clock slew at TT on one leaf, and every own check of ``make signoff`` passes. Release
-1.0 is therefore not signed off.
+1.0 is therefore not signed off. Release 1.0 was signed off later, from a rebuild with the fixes of
+this record's open items (run record *Release 1.0*).
 
 First build, 9e5d6af
 --------------------

@@ -2,12 +2,11 @@ Repeatable flow
 ===============
 
 In short: two builds of one commit from clean checkouts in different folders give the same tile
-at every stage, views included, and the same top through scan stitching. Two causes in our own
-scripts were found and fixed (the order of splitnets in synthesis, the order of the SRAM groups
-in the top's leaf balancing). The top still differs at the last step of its tree stage, where
-OpenROAD's ``optimize_mirroring`` visits nets of equal length in an order that follows heap
-addresses; two flops of 8,379 are mirrored differently, and setup at sign-off then differs by
-8.2 ps. The fix, a mirroring pass of our own, is open (signoff/pending, ``repeatability``).
+and the same top at every stage, views included. Three causes were found and fixed: the order of
+splitnets in synthesis and the order of the SRAM groups in the top's leaf balancing, both in our
+own scripts, and OpenROAD's ``optimize_mirroring``, which visits nets of equal length in an order
+that follows heap addresses and is now replaced by a mirroring pass of our own
+(flow/scripts/mirror.tcl). The last section gives the diff of the two builds of the release run.
 
 Two builds of one commit, from checkouts in different folders at the pinned thread counts, gave
 different tiles at sign-off: setup +13.2 against +11.8 ps and hold +9.8 against +9.0 ps. The two
@@ -78,16 +77,16 @@ After the fix, every stage of the tile repeated exactly in both clones:
 Both clones end at a worst setup slack of 14.50 ps and a worst hold slack of 10.38 ps in the
 7_final report. The main build, rebuilt after the change, gave the same files at every stage.
 
-Both levels in the release build
---------------------------------
+Both levels in the first release build
+--------------------------------------
 
-The release run (run record *Release 1.0*) built both levels from two clean clones again, in
-folders whose paths differ in length, with the post-route ECO stage in the flow. Both clones were
-made at b6169c1 and built the tile to detailed route. They were then brought to 1f40882, which
-adds the ECO stage and the top's hold margin and changes no input of an earlier stage, so that
-``make signoff`` rebuilt from the ECO stage on, and to 9070e1d, which changes only the committed
-views, while the top was being built. The two clones ran side by side, except that the second
-was held while the first finished the top's detailed route.
+The first release build (run record *Release 1.0: builds of 9e5d6af and 680b2fc*) built both levels
+from two clean clones again, in folders whose paths differ in length, with the post-route ECO stage
+in the flow. Both clones were made at b6169c1 and built the tile to detailed route. They were then
+brought to 1f40882, which adds the ECO stage and the top's hold margin and changes no input of an
+earlier stage, so that ``make signoff`` rebuilt from the ECO stage on, and to 9070e1d, which changes
+only the committed views, while the top was being built. The two clones ran side by side, except
+that the second was held while the first finished the top's detailed route.
 
 ::
 
@@ -174,7 +173,8 @@ Both levels after the fix of the group order
 
 Two new clones of 680b2fc, in folders whose paths differ in length and depth, each built both
 levels from an empty build folder at the pinned thread counts, side by side. The first ran
-``make signoff`` (the release run, run record *Release 1.0*); the second ran ``make tile top``.
+``make signoff`` (run record *Release 1.0: builds of 9e5d6af and 680b2fc*); the second ran
+``make tile top``.
 The second clone's top detailed route was held for 35 minutes while the first's ran. The diff of
 the two builds, by MD5 of each stage's output:
 
@@ -243,12 +243,9 @@ candidates share a net, the first one mirrored changes the gain of the second. O
 took the other order at the top's tree stage; the tile and the top's placement stage, which call
 the same command, gave the same result in both clones in both release builds.
 
-This is a fault of the tool's command, not of the flow's inputs. The flow can be made repeatable
-by replacing the command with a mirroring pass of our own that visits nets in a fixed order
-(length, then name), at each of its four calls: the tile's tree stage, the top's placement and
-tree stages, and the shared placement script. That changes both levels from placement on and
-needs a new build and sign-off of both, which the release does not include. It is open in
-signoff/pending under ``repeatability``.
+This is a fault of the tool's command, not of the flow's inputs. The flow is made repeatable by
+replacing the command with a mirroring pass of our own at each of its four calls (section
+Mirroring pass of our own).
 
 Spread of the two tops after the fix
 ------------------------------------
@@ -275,15 +272,102 @@ Wire length (um)                      488,513         488,330         183
 The spread is of the size that the first release build showed, where leaf balancing also
 differed: two mirrored flops of 8,379 move setup at sign-off by 8 ps. Both tops pass setup and
 hold at sign-off. The release run's top misses the clock slew at TT on one leaf, 71.2 ps against
-60 ps (run record *Release 1.0*); a run of the clock check alone on the second clone's top gives
+60 ps (run record *Release 1.0: builds of 9e5d6af and 680b2fc*); a run of the clock check alone
+on the second clone's top gives
 55.7 ps on the same leaf, which passes.
+
+Mirroring pass of our own
+-------------------------
+
+flow/scripts/mirror.tcl replaces ``optimize_mirroring`` at all four calls: the shared placement
+script (the tile), the top's placement stage, and both tree stages. It sums the half-perimeter of
+every signal and clock net of at most 64 pins, sorts the nets by that length and then by name,
+and visits the placed core cells of each net by name. A cell not yet visited is mirrored about
+its vertical axis (R0 to MY, MX to R180) when that makes the summed length of its own nets
+strictly shorter. Fixed and locked cells, macros and the tiles stay as they are. The order
+depends only on the database, so the same database gives the same result.
+
+It gains what the command gained. Half-perimeter before and after each call, in um:
+
+==========================  ================================  ================================
+Call                        optimize_mirroring (680b2fc)      Own pass (release run)
+==========================  ================================  ================================
+Tile, placement stage       38,593 to 37,931, 3,428 cells     38,299 to 37,623, 2,534 cells
+Tile, tree stage            51,050 to 50,143, 4,078 cells     51,050 to 50,143, 3,182 cells
+Top, placement stage        417,572 to 415,674, 6,374 cells   415,825 to 413,880, 5,405 cells
+Top, tree stage             445,765 to 442,969, 8,379 cells   445,085 to 442,326, 7,769 cells
+==========================  ================================  ================================
+
+The columns come from two builds, and the pass leaves out nets of more than 64 pins, so the sums
+before differ. The gain is the same within 0.1 points at every
+call. Two runs of the top's placement and tree stages from one database, side by side, gave the
+same tree database before the release run was started.
+
+Both levels in the release run
+------------------------------
+
+The release run (run record *Release 1.0*) built both levels in two clean clones of the
+repository, in two folders, each from an empty build folder at the pinned thread counts, side by
+side: ``make signoff`` in the first and ``make tile top`` in the second. The diff of the two builds,
+by MD5 of each stage's output, after both had built the top to its views:
+
+::
+
+   == hiz_tile
+   1_synth.v: same ae54504bd52bb10246da2b1e1818708d
+   2_1_floorplan.odb: same d47a5f58ce36f7ad2dd6c0c6cb7bb9b8
+   2_3_pins.odb: same 101e9021c4400237dc594ebb9330d5a1
+   2_4_scan.odb: same 0db49146c03b23aee7ca11e1f9403d4d
+   2_5_pdn.odb: same 494018f775b9afa7c08df8cd75173b20
+   3_1_gplace.odb: same 9df120fc99e10d3c20b9a62e11317d05
+   3_2_place.odb: same d430eb411314d9e036eedecb88157a21
+   4_1_scan_stitch.odb: same 6bdec4af6f8c0fa3a79a071e220a1a61
+   4_2_cts.odb: same f2fba41cd253e6fd187a74242b3942b0
+   5_1_grt.odb: same 43a0af26f5d3f110af05f94c858529d1
+   5_2_drt.odb: same 0f8ade902ada515cebb40b4bb383b8a6
+   6_eco.odb: same a293eac9643b2ee4ae63550c6ff28555
+   7_final.odb: same 533705cc3296a4c76cb7980560207882
+   7_final.v: same 7dc003206577b453ca3cae3ba635b4a0
+   7_final.def: same 0f80ac6119a1337fd939cd2c08b84fee
+   7_final.gds: 1,680,940 records in each, the same apart from the dates
+   7_final.spef: same apart from *DATE
+   reports/6_eco.txt differs only in its runtime line (372 s against 343 s)
+   views/hiz_tile.lef, hiz_tile_ss.lib, hiz_tile_tt.lib, hiz_tile_ff.lib: same
+   == hiz
+   1_synth.v: same 7556f656ec036287e6ce0883637a9abf
+   2_1_floorplan.odb: same 53b1c51911d582426eb43109ab525e3d
+   2_2_macros.odb: same bf5b2f2109767d1109907450ae9d3385
+   2_3_pins.odb: same 06a258d2bd167b25a003d96c6d846439
+   2_4_scan.odb: same e2c60d8c3c370f0437bf19b943be31f6
+   2_5_pdn.odb: same 9d72ccf6d5e93b230adc11bd58133eba
+   3_1_gplace.odb: same e3f854bf3dcd49def7b73e035926a2fc
+   3_2_place.odb: same c1de508e7ba9b9f57a342d0fdf225547
+   4_1_scan_stitch.odb: same 4e37997dbd816997875a594b8ce8bed7
+   4_2_cts.odb: same b96cfaac0bf0010c50f79f4a2a6bbaf9
+   5_1_grt.odb: same eaf11fa34932b28d75bc6f6a47dd2eeb
+   5_2_drt.odb: same 1d6312a7c70c81ee1c8888dc35b814ba
+   6_eco.odb: same 667204c68d63f9751559e8ae2fdb67d6
+   7_final.odb: same a3d4f5efe3c2572900518728e3f21f35
+   7_final.v: same 009a87e97769a4b807aaca6f214c5b2d
+   7_final.def: same 4431b1282bc4127fcbda988efc4f4a5f
+   7_final.gds: 6,820,584 records in each, the same apart from the dates
+   7_final.spef: same apart from *DATE
+   reports/6_eco.txt differs only in its runtime line (798 s against 806 s)
+   views/hiz.lef, hiz.v, hiz.sdc, hiz_ss.lib, hiz_tt.lib, hiz_ff.lib: same
+   views/hiz.spef: same apart from *DATE; views/hiz.gds: the same apart from the dates
+
+Every other report of both levels is the same. The routed figures are therefore the same in both
+builds: setup +10.9 ps and hold +1.5 ps at the top, +6.4 ps and +9.3 ps in the tile at sign-off,
+486,825 um of wire and 22,153 standard cells at the top, 58,871 um and 12,103 cells in the tile.
+The first clone ran the ECO stage of each level a second time during ``make signoff``, because a
+commit that changed the stage's script came in after ``make`` had digested its inputs (run record
+*Release 1.0*, section How the release run was made). Both second runs gave the same 6_eco.odb
+and 7_final.odb as the first runs and as the second clone.
 
 Not checked
 -----------
 
-- The mirroring pass of our own was not written or built, so the flow's repeatability at the top
-  is not shown: the diff above ends at the tree stage.
-- Only the tree stage was rerun to find the second cause. The top's placement stage was the same
-  in both clones of both release builds, but the command it calls can take another order too.
 - The thread counts were the Makefile's: 4 for most stages and 8 for detailed routing. Other counts
   were not tried.
+- The pass was compared with the command on half-perimeter length only. Timing was judged on the
+  whole build (run record *Release 1.0*), not stage against stage.

@@ -3,32 +3,32 @@ hiz,bench_cycles,3463
 hiz,bench_hit_blocks_per_cycle,1
 hiz,bench_steady_end_ns,3068
 hiz,bench_steady_start_ns,1180
-hiz,cell_area_um2,3550.89
+hiz,cell_area_um2,3552.02
 hiz,core_area_um2,88702.4
 hiz,die_area_um2,91455.1
 hiz,excepted_endpoints,277
 hiz,exceptions,14
-hiz,hold_slack_ns,0.001975
+hiz,hold_slack_ns,0.001472
 hiz,max_delays_ns,5.943
 hiz,period_ns,0.943
-hiz,power_mw,166.26
-hiz,setup_slack_ns,0.014783
+hiz,power_mw,166.532
+hiz,setup_slack_ns,0.010912
 hiz,synth_cells,13189
 hiz,timed_endpoints,27057
-hiz,wire_length_um,488331
+hiz,wire_length_um,486825
 hiz_tile,bench_cycles,3463
 hiz_tile,bench_hit_blocks_per_cycle,1
 hiz_tile,bench_steady_end_ns,3068
 hiz_tile,bench_steady_start_ns,1180
-hiz_tile,cell_area_um2,1638.37
+hiz_tile,cell_area_um2,1639.83
 hiz_tile,core_area_um2,2471.14
 hiz_tile,die_area_um2,2704.65
 hiz_tile,excepted_endpoints,0
 hiz_tile,exceptions,2
-hiz_tile,hold_slack_ns,0.010641
+hiz_tile,hold_slack_ns,0.009329
 hiz_tile,period_ns,0.943
-hiz_tile,power_mw,4.38855
-hiz_tile,setup_slack_ns,0.016269
+hiz_tile,power_mw,4.39173
+hiz_tile,setup_slack_ns,0.006396
 hiz_tile,synth_cells,12461
 hiz_tile,timed_endpoints,7189
-hiz_tile,wire_length_um,58327.7
+hiz_tile,wire_length_um,58871

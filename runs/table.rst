@@ -247,13 +247,67 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 48639 (55%)
    * - `2026-12-21-hiz-power-by-part`_
      - hiz
-     - power check of the release run, by part
+     - power check of the release runs of 680b2fc and 145944d, by part
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
      - n/a
+   * - `2026-12-22-release-1.0`_
+     - hiz
+     - 5_1_grt, trial of the flow changes on the old tile views: leaf buffers to their sinks' centroid
+     - -25.6 (func)
+     - not kept
+     - +10.5
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-22-release-1.0`_
+     - hiz
+     - 5_1_grt, trial: leaf buffers to their sinks' bounding box
+     - -21.4 (func)
+     - not kept
+     - +11.4
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-22-release-1.0`_
+     - hiz
+     - 5_1_grt, trial: late hold buffers taken out before setup repair
+     - -15.7 (func)
+     - not kept
+     - +10.0
+     - not kept
+     - n/a
+     - not kept
+   * - `2026-12-22-release-1.0`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, release run (145944d)
+     - 0 (worst +6.4)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1640 (67%)
+   * - `2026-12-22-release-1.0`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, release bars, release run (145944d)
+     - 0 (worst +10.9)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 48640 (55%)
+   * - `2026-12-21-repeatable-flow`_
+     - both
+     - 7_final, second clean checkout of the release run, the same databases at every stage
+     - as the release run
+     - 0
+     - as the release run
+     - 0
+     - 0
+     - as the release run
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -270,3 +324,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-21-vt-recovery: 2026-12-21-vt-recovery.rst
 .. _2026-12-21-hiz-power-by-part: 2026-12-21-hiz-power-by-part.rst
 .. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
+.. _2026-12-22-release-1.0: 2026-12-22-release-1.0.rst

@@ -12,14 +12,13 @@ hardened once and placed eight times.
 
 ## Status
 
-Release 1.0 is **not yet signed off**. A clean checkout of commit 680b2fc rebuilt both levels
-from RTL to GDS, post-route ECO included, and `make signoff` ran the sign-off command under the
-release bars and every check of our own (run record *Release 1.0*). `hiz_tile` gives **SIGNOFF
-PASS**. `hiz` gives SIGNOFF FAIL on one check: the slew at 18 register clock pins at TT is 71.2 ps
-against the command's 60 ps, on one clock leaf whose buffer the tree builder left 41 um from its
-flops. All its other checks pass, and so does every check of our own, flat timing over both levels
-included. The miss stands in `signoff/pending`. The flow at the current commit is the release
-run's: every file that the build reads is as at 680b2fc.
+Release 1.0 is **signed off** at commit 145944d. A clean checkout rebuilt both levels from RTL to
+GDS, post-route ECO included, and `make signoff` ran the sign-off command under the release bars
+at both levels, every check of our own and the hand-off (run record *Release 1.0*). Both levels
+give **SIGNOFF PASS**, and every own check passes, flat timing over both levels included. A
+second clean checkout built the same databases, netlists, views and parasitics at every stage of
+both levels, and GDS files that differ only in their dates (run record *Repeatable flow*).
+`signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
 failing test, named in its commit.
@@ -34,62 +33,55 @@ What is closed:
   The release bars are met at both levels: lines and branches at 100% and the mutant bars, with
   one control mutant of the tile surviving that no test at its ports can tell apart (run record
   *Release 1.0*).
-- The tile's flow repeats exactly: two clean checkouts in different folders give the same
-  netlists, databases, views and GDS (apart from its dates) at every stage (run record
-  *Repeatable flow*).
+- A repeatable flow at both levels: synthesis sorted after splitnets, the top's leaf balancing in
+  a fixed order, and a mirroring pass of our own in place of OpenROAD's `optimize_mirroring`
+  (run record *Repeatable flow*).
+- The top's clock tree with its leaf buffers moved to their sinks, which takes the worst clock pin
+  slew at TT from 71.2 ps to 40.1 ps, under the 60 ps limit (run record *Release 1.0*).
 - Hold repair at the top with each chain re-walked by clock leaf after the tree, the kit's two
-  smaller delay cells, and the setup repair's margin kept at each buffer's loads: 2,496 hold
-  buffers against 5,881 before (run record *hiz: hold buffers by class*).
-- The post-route ECO stage at both levels, with Vt and power recovery that keeps the cells on the
-  paths into the tiles and SRAMs at their routed flavour: leakage at TT falls by 76% in the tile
-  and 40% at the top, and flat timing over both levels passes (run record *Vt and power recovery
-  at both levels*).
+  smaller delay cells, the setup repair's margin kept at each buffer's loads, and hold buffers
+  that routing made late taken out before global route's setup repair: 2,456 hold buffers,
+  against 5,881 in the third route (run record *hiz: hold buffers by class*).
+- The post-route ECO stage at both levels: a setup fix by faster flavours where the routed block
+  misses setup, then Vt and power recovery that keeps the cells on the paths into the tiles and
+  SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
+  record *Vt and power recovery at both levels*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back as an integrator would read it.
 
-What is open:
+What is open: nothing under the release bars. The limits of the command's figures and the two
+locked figures that differ from the requirements are below the table. Two margins are thin. Hold
+at FF at the top is +1.5 ps at sign-off and +1.3 ps in flat timing over both levels. The top's
+routed setup depends on the ECO stage's setup fix, which took it from -12.65 ps to +9.91 ps on two
+endpoints by faster flavours alone; a build that misses on a path already at SLVT would need
+sizing or buffers, which the fix does not do.
 
-- The top's clock slew at TT, 71.2 ps at 18 pins against 60 ps, as above. The same leaf gives
-  55.7 ps in a second build of the same commit, whose top differs in two mirrored flops, and
-  55.9 ps in the first release build of 9e5d6af: it stands near the limit in every build. A step
-  of the ECO stage (07d7299) moved the leaf's buffer to its flops on a copy of the release
-  database, but its detailed route worked over the whole top for almost two hours,
-  stopped once on a pin without an access point and had not finished when it was stopped, so the
-  step was taken out again (run record *Release 1.0*). Moving the buffer in the tree stage, before
-  routing, is the other way; either needs a new build of the top and a release run.
-- The top's flow repeats through scan stitching and not to the end of its tree stage. Our two
-  causes are fixed; the third is OpenROAD's `optimize_mirroring`, which visits nets of equal length
-  in an order that follows heap addresses. Two clean builds of 680b2fc differ in the orientation of
-  two flops, and then sign off with +8.8 against +17.1 ps of setup and +3.5 against +6.4 ps of
-  hold (run record *Repeatable flow*). A mirroring pass of our own, which visits nets in a fixed
-  order, would close it; it changes both levels from placement on and is not written.
-
-Figures come from the release run of 680b2fc unless a row names another run. `runs/table.rst`
-lists every run. `runs/signoff.csv` holds the figures of the first release build of 9e5d6af, with
-which the release run's record check found every main figure within 2%.
+Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
+lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
+runs of their own, since the command refuses `--release` with `--record`.
 
 ## Targets and results
 
 | Item | Target | Measured | Source |
 |---|---|---|---|
-| Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +16.3 ps (SS), hold +10.6 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
-| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +8.8 ps (SS), hold +3.5 ps (FF), met in both modes at every corner; SIGNOFF FAIL on the clock slew below | sign-off, *Release 1.0* |
-| Clock slew | at most 60 ps at TT at every register clock pin (sign-off) | tile met; top 71.2 ps at 18 pins of one leaf, missed | sign-off `clocks` |
+| Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +6.4 ps (SS), hold +9.3 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
+| Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +10.9 ps (SS), hold +1.5 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
+| Clock slew | at most 60 ps at TT at every register clock pin (sign-off) | met at both levels; top at most 40.1 ps | sign-off `clocks` |
 | Throughput on hits | 1 block per cycle | 1.0 (0.5 at nine evaluators) | bench `workload`; *Nine evaluators* |
 | Hit latency | at most 12 cycles | 10 cycles by the pipeline; the bound is asserted in every bench run | specification, section Lookup pipeline; bench |
-| Tile size | about 24,000 cells (estimate) | 12,461 after synthesis, 12,083 routed | sign-off `size`, ECO report |
-| Top size (own logic) | about 16,000 cells (estimate) | 13,189 after synthesis, 22,184 routed | sign-off `size`, ECO report |
+| Tile size | about 24,000 cells (estimate) | 12,461 after synthesis, 12,103 routed | sign-off `size`, ECO report |
+| Top size (own logic) | about 16,000 cells (estimate) | 13,189 after synthesis, 22,153 routed | sign-off `size`, ECO report |
 | Tile outline | 1:2, 58% at start | 36.83 x 73.44 um (2,704.6 um2, goal at most 2,705), 58.15% | `make check-floorplan` |
 | Top outline | 2:1, 53% at start, channels at most 12 um | 427.68 x 213.84 um (91,455 um2, goal at most 91,456), 52.6%, channels 10.26 um | `make top-check-floorplan` on the third route; the outline is fixed |
-| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.0 ps; skew 82.8 ps (SS), 55.5 ps (TT), 46.3 ps (FF); tile alone 187.4 ps, 16.5 ps | `make check-clocks` |
-| Port registers | within 25 ps of their mean at SS and FF | 15.6 ps (SS), 15.2 ps (FF); sign-off's port skew items pass | as above |
-| Vt mix, tile | SLVT at most 35%, RVT at least 30%, after recovery | SLVT 0.1%, LVT 11.4%, RVT 88.5%; leakage 4.74 uW at TT, from 19.60 uW before recovery | `make check-vt`, ECO report |
-| Vt mix, top | as above | SLVT 3.5%, LVT 26.4%, RVT 70.2%; leakage 24.86 uW at TT, from 41.28 uW before recovery | as above |
-| Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.54% (VSS) | sign-off `ir` |
+| Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.8 ps; skew 84.6 ps (SS), 66.4 ps (TT), 59.9 ps (FF); each tile copy's own tree 179.6 to 181.3 ps with 17.9 ps of skew (SS) | `make check-clocks` |
+| Port registers | within 25 ps of their mean at SS and FF | 20.1 ps (SS), 22.3 ps (FF); sign-off's port skew items pass | as above |
+| Vt mix, tile | SLVT at most 35%, RVT at least 30%, after recovery | SLVT 0.0%, LVT 9.5%, RVT 90.5%; leakage 3.88 uW at TT, from 19.39 uW before recovery | `make check-vt`, ECO report |
+| Vt mix, top | as above | SLVT 3.3%, LVT 26.5%, RVT 70.2%; leakage 24.45 uW at TT, from 41.37 uW before recovery | as above |
+| Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.53% (VSS) | sign-off `ir` |
 | Power | (recorded) | tile 4.39 mW; top 166.5 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power`, *hiz: power by part* |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
 | Four-state | no control output unknown after reset | passes | `make check-four-state` |
-| Flat timing | met in every mode at SS and FF | met: setup +8.7 ps (func SS), hold +4.4 ps (func FF); shift setup +683.2 ps (SS), hold +8.7 ps (FF) | `make check-flat-timing` |
+| Flat timing | met in every mode at SS and FF | met: setup +8.1 ps (func SS), hold +1.3 ps (func FF); shift setup +670.6 ps (SS), hold +10.2 ps (FF) | `make check-flat-timing` |
 
 Three limits of the `signoff` command's figures apply. Its DRC deck runs on 190 of the top's 946
 windows, chosen by the command. Timing and power that touch the SRAMs rest on their typical-only
