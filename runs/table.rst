@@ -166,7 +166,7 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - not kept
    * - `2026-12-21-vt-recovery`_
      - hiz_tile
-     - 6_eco, Vt recovery (ECO report, flow constraints)
+     - 6_eco, Vt recovery (ECO report, flow constraints), 680b2fc
      - 0 (worst +14.50)
      - 0
      - +10.64
@@ -182,6 +182,33 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0
      - 0
      - 48639 (55%)
+   * - `2026-12-21-vt-recovery`_
+     - hiz_tile
+     - 6_eco, Vt recovery (ECO report, flow constraints), release run of 145944d
+     - 0 (worst +6.65)
+     - 0
+     - +9.33
+     - 0
+     - 0
+     - 1640 (67%)
+   * - `2026-12-21-vt-recovery`_
+     - hiz
+     - 6_eco, setup fix (-12.65 routed) and Vt recovery (ECO report, flow constraints), release run of 145944d
+     - 0 (worst +9.91)
+     - 0
+     - +2.53
+     - 0
+     - 0
+     - 48640 (55%)
+   * - `2026-12-21-hiz-hold-buffers`_
+     - hiz
+     - hold buffers by class, release run of 145944d: 2,121 after the tree, 2,456 in the final database
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
    * - `2026-12-21-release-1.0`_
      - hiz_tile
      - 7_final, sign-off, SIGNOFF PASS, release bars, first build (9e5d6af)
