@@ -69,7 +69,7 @@ handoff-files:
 	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --source ,$(HANDOFF_COPIES))
 
 # READING THE VIEWS
-# The top's abstract and each slow and fast view are read in a fresh session
+# The top's abstract and each of its three views are read in a fresh session
 # with only the kit's LEFs beside them, as chip integration will read them.
 # $(call handoff_read,CORNER,LIBERTY,FOLDER)
 define handoff_read
@@ -84,6 +84,7 @@ endef
 
 handoff-read:
 	$(call handoff_read,SS,$(HANDOFF)/hiz/hiz_ss.lib,$(HANDOFF)/read/ss)
+	$(call handoff_read,TT,$(HANDOFF)/hiz/hiz_tt.lib,$(HANDOFF)/read/tt)
 	$(call handoff_read,FF,$(HANDOFF)/hiz/hiz_ff.lib,$(HANDOFF)/read/ff)
 
 # The read must reject a copy of the slow view whose res_code pins have lost
