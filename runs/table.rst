@@ -335,6 +335,24 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0
      - 0
      - as the release run
+   * - `2026-12-22-release-1.0-new-machine`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, rebuilt on a new machine (9137b65)
+     - 0 (worst +6.4)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1640 (67%)
+   * - `2026-12-22-release-1.0-new-machine`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, release bars, rebuilt on a new machine (9137b65)
+     - 0 (worst +10.9)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 48640 (55%)
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -352,3 +370,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-21-hiz-power-by-part: 2026-12-21-hiz-power-by-part.rst
 .. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
 .. _2026-12-22-release-1.0: 2026-12-22-release-1.0.rst
+.. _2026-12-22-release-1.0-new-machine: 2026-12-22-release-1.0-new-machine.rst

@@ -18,6 +18,9 @@ at both levels, every check of our own and the hand-off (run record *Release 1.0
 give **SIGNOFF PASS**, and every own check passes, flat timing over both levels included. A
 second clean checkout built the same databases, netlists, views and parasitics at every stage of
 both levels, and GDS files that differ only in their dates (run record *Repeatable flow*).
+On a new build machine, `make signoff` from a clean checkout of 9137b65, whose build inputs are
+those of 145944d, passed every step again and gave every figure of the release run (run record
+*Release 1.0 rebuilt on a new machine*).
 `signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
@@ -47,7 +50,8 @@ What is closed:
   SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
   record *Vt and power recovery at both levels*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
-- The hand-off folder (`make handoff`), with its read-back as an integrator would read it.
+- The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
+  and FF views as an integrator would read them.
 
 What is open: nothing under the release bars. The limits of the command's figures and the two
 locked figures that differ from the requirements are below the table. Two margins are thin. Hold
@@ -76,7 +80,7 @@ runs of their own, since the command refuses `--release` with `--record`.
 | Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.8 ps; skew 84.6 ps (SS), 66.4 ps (TT), 59.9 ps (FF); each tile copy's own tree 179.6 to 181.3 ps with 17.9 ps of skew (SS) | `make check-clocks` |
 | Port registers | within 25 ps of their mean at SS and FF | 20.1 ps (SS), 22.3 ps (FF); sign-off's port skew items pass | as above |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30%, after recovery | SLVT 0.0%, LVT 9.5%, RVT 90.5%; leakage 3.88 uW at TT, from 19.39 uW before recovery | `make check-vt`, ECO report |
-| Vt mix, top | as above | SLVT 3.3%, LVT 26.5%, RVT 70.2%; leakage 24.45 uW at TT, from 41.37 uW before recovery | as above |
+| Vt mix, top | as above | SLVT 3.3%, LVT 26.5%, RVT 70.2%; leakage 24.45 uW at TT, from 41.37 uW before recovery, in the ECO report (`make check-vt` reads 23.64 uW after recovery, without the constraints) | as above |
 | Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.53% (VSS) | sign-off `ir` |
 | Power | (recorded) | tile 4.39 mW; top 166.5 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power`, *hiz: power by part* |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
