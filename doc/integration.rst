@@ -293,7 +293,7 @@ File                         How it is made
                              final database (``scripts/vt_report.tcl``).
 ``scan_chains.txt``          Each chain of both levels with its clock, length, ports and tile copy,
                              from the stitching reports.
-``read/``                    What ``make handoff-read`` read and measured at SS and FF.
+``read/``                    What ``make handoff-read`` read and measured at SS, TT and FF.
 ``MANIFEST``                 The SHA-256 checksum of every file, the commit that the hand-off
                              came from and whether its working tree was clean.
 ===========================  =====================================================================
@@ -322,7 +322,7 @@ against 60 ps. Our own checks on the top give:
 - ``make check-flat-timing`` passes: setup +8.1 ps at func SS, hold +1.3 ps at func FF, and in
   shift at SS and FF.
 - ``make check-vt`` gives the shares in section Power.
-- ``make handoff-read`` reads the views at SS and FF, with every output arc and every ``blk_plane``
+- ``make handoff-read`` reads the views at SS, TT and FF, with every output arc and every ``blk_plane``
   check present.
 
 Limits of the figures
