@@ -236,8 +236,10 @@ The tile's survivor is a lost reset of ``offset_valid`` in ``hiz_tile``. A block
 input register at a reset of exactly one cycle would then go on through the tile and raise
 ``out_valid`` four cycles later. The top reads a tile's output only to fill in the result of the
 block that is at the result stage in that cycle, and after a core reset no block enters the tiles
-until the walk is done. The mutant therefore changes no port of ``hiz``. The ``core_reset`` run
-applies that one-cycle reset in mid-traffic, which would show the fault at the tile's own ports.
+until the walk is done. The mutant therefore changes no port of ``hiz``, and the top's bench
+can't catch it. The tile's own bench applies one-cycle resets at the tile's ports in its
+``reset_pulses`` run, which catches it (see Tile testbench), but a release counts the top's bench
+alone.
 
 What the bench leaves out
 ~~~~~~~~~~~~~~~~~~~~~~~~~

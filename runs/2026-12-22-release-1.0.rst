@@ -111,11 +111,12 @@ Notes from the runs that bear on the figures:
   so each SRAM counts twice (run record *hiz: power by part*).
 - asap7 has no LVS deck, so the command traced the GDS's metal and vias to the cells' pins and
   extracted no device.
-- The tile's control mutant 109, ``rst_n`` stuck at 1 in the reset of ``offset_valid``, survives,
-  as the bar allows (19 of 20 caught, at least 70% needed). By reasoning it can't be told apart at
-  the ports: ``offset_valid`` then copies ``input_valid``, which the reset clears, so it is low from
-  the second edge of any reset on, and a reset lasts at least two edges. No test was written for
-  it.
+- The tile's control mutant 109, ``rst_n`` stuck at 1 in the reset of ``offset_valid``, survives
+  the top's bench, as the bar allows (19 of 20 caught, at least 70% needed). A block left in the
+  tile's input register by a reset of one edge would raise ``out_valid`` later, but the top reads a tile's output only for the block at
+  its result stage, and no block enters the tiles after a core reset until the walk is done, so
+  nothing at the top's ports shows it. The tile's own bench catches it in its ``reset_pulses``
+  run, which a release does not count.
 
 Own checks
 ----------

@@ -33,9 +33,10 @@ What is closed:
   427.68 x 213.84 um for the top, within the die_area_um2 goals of 2,705 and 91,456 um2.
 - The replay and fill protocol, model-checked in Murphi before its RTL (`make model`).
 - The whole RTL of both levels and a self-checking testbench with a bit-exact reference model.
-  The release bars are met at both levels: lines and branches at 100% and the mutant bars, with
-  one control mutant of the tile surviving that no test at its ports can tell apart (run record
-  *Release 1.0*).
+  The release bars are met at both levels: lines and branches at 100% and the mutant bars. One
+  control mutant of the tile, a lost reset of `offset_valid`, survives the top's bench, since
+  nothing at the top's ports can show it. The tile's own bench catches it in its `reset_pulses`
+  run, which a release does not count (*Verification*, section Mutants and coverage).
 - A repeatable flow at both levels: synthesis sorted after splitnets, the top's leaf balancing in
   a fixed order, and a mirroring pass of our own in place of OpenROAD's `optimize_mirroring`
   (run record *Repeatable flow*).
