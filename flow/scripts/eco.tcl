@@ -429,154 +429,67 @@ proc restore_floors {step table flavour_only} {
 # cells keep theirs. A swap stays only where the worst path through the cell
 # gains and hold at FF stays at or above its figure before the fix, and a
 # register's swap also only where the worst setup does not fall, since its
-# flavour moves its clock neighbours. Where the flavours leave a path short,
-# its cells take a larger drive under the same checks. The recovery below
-# then holds the new figures.
-#
-# The fix adds no buffer. A buffer changes the connections of a net, and
-# this session then times the net without its extracted wires: on the tile,
-# nine buffers tried and taken out again left the worst setup at a false
-# 21.6 ps against 6.6 ps. A path that flavours and drive can't close fails
-# the stage.
-#
-# ECO_SETUP_FIX picks the steps and ECO_SETUP_TARGET the slack that the fix
-# aims at, so that a trial can drive the later steps on a block that the
-# flavours alone would close.
-set fix_steps [expr {[info exists ::env(ECO_SETUP_FIX)] ? $::env(ECO_SETUP_FIX) : "flavour size"}]
-set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
+# flavour moves its clock neighbours. The recovery below then holds the new
+# figures.
 set fix_swaps {}
-set fix_resized {}
-
-proc larger_master {master} {
-  set name [$master getName]
-  set best NULL
-  if {[regexp {^([A-Z0-9]+)x[0-9]+f?(_ASAP7_75t_(SL|L|R))$} $name -> family suffix]} {
-    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set best_area 0
-    foreach lib [$::db getLibs] {
-      foreach other [$lib getMasters] {
-        if {![regexp "^${family}x\[0-9\]+f?${suffix}\$" [$other getName]]} continue
-        if {[$other getName] in $::dont_use_masters} continue
-        set other_area [expr {[$other getWidth] * [$other getHeight]}]
-        if {$other_area <= $area || ($best_area > 0 && $other_area >= $best_area)} continue
-        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
-        set best $other
-        set best_area $other_area
-      }
-    }
-  }
-  return $best
-}
-
-if {$setup_floor < $setup_target} {
-  if {"flavour" in $fix_steps} {
-    set tried [dict create]
-    foreach round {1 2 3 4 5 6} {
-      scan_enable_low 1
-      set ends [find_timing_paths -path_delay max -corner SS -slack_max $setup_target -group_path_count 50 -endpoint_path_count 1]
-      set cells {}
-      foreach path_end $ends {
-        foreach pin [[$path_end path] pins] {
-          set term [sta::sta_to_db_pin $pin]
-          if {$term eq "NULL"} continue
-          set inst [$term getInst]
-          set name [$inst getName]
-          if {[dict exists $tried $name]} continue
-          dict set tried $name 1
-          set master [$inst getMaster]
-          if {[$master getType] ni $standard_types || [$inst isDoNotTouch]} continue
-          if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} continue
-          set clock_driver 0
-          foreach output [output_pins $inst] {
-            if {[sta::is_clock $output]} {
-              set clock_driver 1
-            }
-          }
-          if {!$clock_driver} {
-            lappend cells $inst
-          }
-        }
-      }
-      scan_enable_low 0
-      if {![llength $ends] || ![llength $cells]} break
-      foreach inst $cells {
-        set master [$inst getMaster]
-        regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base flavour
-        set pins [timed_pins $inst]
-        set register [$master isSequential]
-        scan_enable_low 1
-        set slack [cell_slack $pins]
-        scan_enable_low 0
-        if {$register} {
-          set worst [worst_setup]
-        }
-        foreach target [expr {$flavour eq "R" ? {L SL} : {SL}}] {
-          $inst swapMaster [$db findMaster $base$target]
-          scan_enable_low 1
-          set gained [expr {[cell_slack $pins] > $slack + 0.005}]
-          scan_enable_low 0
-          if {$gained && $register} {
-            set gained [expr {[worst_setup] >= $worst - 0.005}]
-          }
-          if {$gained && [worst_hold] >= $hold_floor - 0.005} {
-            lappend fix_swaps [list [$inst getName] [$master getName] $base$target]
-            break
-          }
-          $inst swapMaster $master
-        }
-      }
-      progress "setup fix round $round: [llength $ends] failing endpoints, [llength $fix_swaps] cells swapped so far, worst setup [format %.2f [worst_setup]] ps"
-    }
-  }
-
-  # DRIVE
-  # A larger cell needs room, so it is placed and its nets are routed again
-  # below, with every unchanged cell locked.
-  set dont_use_masters [lmap cell [get_lib_cells -quiet {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*}] {get_name $cell}]
+if {$setup_floor < 0.0} {
   set tried [dict create]
-  foreach round {1 2 3 4} {
-    if {"size" ni $fix_steps || [worst_setup] >= $setup_target} break
+  foreach round {1 2 3 4 5 6} {
     scan_enable_low 1
-    set ends [find_timing_paths -path_delay max -corner SS -slack_max $setup_target -group_path_count 50 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1]
     set cells {}
     foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
         set term [sta::sta_to_db_pin $pin]
         if {$term eq "NULL"} continue
         set inst [$term getInst]
-        if {[dict exists $tried [$inst getName]]} continue
-        dict set tried [$inst getName] 1
-        if {[[$inst getMaster] getType] ni $standard_types || [$inst isDoNotTouch]} continue
-        if {[lsearch -exact [lmap output [output_pins $inst] {sta::is_clock $output}] 1] >= 0} continue
-        if {[larger_master [$inst getMaster]] ne "NULL"} {
+        set name [$inst getName]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set master [$inst getMaster]
+        if {[$master getType] ni $standard_types || [$inst isDoNotTouch]} continue
+        if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} continue
+        set clock_driver 0
+        foreach output [output_pins $inst] {
+          if {[sta::is_clock $output]} {
+            set clock_driver 1
+          }
+        }
+        if {!$clock_driver} {
           lappend cells $inst
         }
       }
     }
     scan_enable_low 0
-    if {![llength $cells]} break
+    if {![llength $ends] || ![llength $cells]} break
     foreach inst $cells {
       set master [$inst getMaster]
+      regexp {^(.*_ASAP7_75t_)(L|R)$} [$master getName] -> base flavour
       set pins [timed_pins $inst]
+      set register [$master isSequential]
       scan_enable_low 1
       set slack [cell_slack $pins]
       scan_enable_low 0
-      set worst [worst_setup]
-      set larger [larger_master $master]
-      $inst swapMaster $larger
-      scan_enable_low 1
-      set gained [expr {[cell_slack $pins] > $slack + 0.005}]
-      scan_enable_low 0
-      if {$gained && [worst_setup] >= $worst - 0.005 && [worst_hold] >= $hold_floor - 0.005} {
-        lappend fix_resized [list [$inst getName] [$master getName] [$larger getName]]
-      } else {
+      if {$register} {
+        set worst [worst_setup]
+      }
+      foreach target [expr {$flavour eq "R" ? {L SL} : {SL}}] {
+        $inst swapMaster [$db findMaster $base$target]
+        scan_enable_low 1
+        set gained [expr {[cell_slack $pins] > $slack + 0.005}]
+        scan_enable_low 0
+        if {$gained && $register} {
+          set gained [expr {[worst_setup] >= $worst - 0.005}]
+        }
+        if {$gained && [worst_hold] >= $hold_floor - 0.005} {
+          lappend fix_swaps [list [$inst getName] [$master getName] $base$target]
+          break
+        }
         $inst swapMaster $master
       }
     }
-    progress "setup fix, drive round $round: [llength $fix_resized] cells larger so far, worst setup [format %.2f [worst_setup]] ps"
+    progress "setup fix round $round: [llength $ends] failing endpoints, [llength $fix_swaps] cells swapped so far, worst setup [format %.2f [worst_setup]] ps"
   }
-
   set fixed [figures]
   progress "after setup fix $fixed"
   set setup_floor [dict get $fixed setup]
@@ -874,10 +787,10 @@ foreach {key title digits} {
 }
 lappend lines "" "standard cells: [dict get $after cells]"
 if {[info exists fixed]} {
-  lappend lines [format "setup fix: %d cells to a faster flavour, %d to a larger drive, setup %.2f ps and hold %.2f ps after it" \
-    [llength $fix_swaps] [llength $fix_resized] [dict get $fixed setup] [dict get $fixed hold]]
-  foreach change [concat $fix_swaps $fix_resized] {
-    lappend lines "  [join $change { }]"
+  lappend lines [format "setup fix: %d cells to a faster flavour, setup %.2f ps and hold %.2f ps after it" \
+    [llength $fix_swaps] [dict get $fixed setup] [dict get $fixed hold]]
+  foreach swap $fix_swaps {
+    lappend lines "  [join $swap { }]"
   }
 } else {
   lappend lines "setup fix: not needed"
