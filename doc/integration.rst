@@ -159,8 +159,10 @@ from their Liberty views. With the stated figures alone the block draws about 12
 The cells are held to at most 35% SLVT and at least 30% RVT at every level. Both levels close
 timing first and then move cells toward RVT in the post-route ECO stage. Each level's ECO report,
 which the hand-off's Vt report carries, gives the shares and the standard cells' leakage at TT
-before and after that recovery (the Vt report's own summary counts slightly less leakage at the
-top, 40.0 and 23.6 uW):
+before and after that recovery. The kit's cells state their leakage by input state, and the
+timer weighs each state by the probability of its input values. The Vt report's own summary reads
+the cells' Liberty alone, without the tile and SRAM views, so the nets that the tiles and SRAMs
+drive have no driver there. It counts slightly less leakage at the top, 40.0 and 23.6 uW:
 
 ==========  ================  ===================================  ================
 Level       Build             SLVT, LVT, RVT                       Leakage at TT

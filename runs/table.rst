@@ -353,6 +353,24 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0
      - 0
      - 48640 (55%)
+   * - `2026-12-22-eco-larger-drive-trial`_
+     - hiz_tile
+     - 6_eco, trial: setup fix by larger drive alone, aimed at +15 ps; the reroute failed
+     - 0 (worst +7.46 before the reroute)
+     - 0
+     - +7.7
+     - n/a
+     - 569
+     - not kept
+   * - `2026-12-22-eco-larger-drive-trial`_
+     - hiz
+     - 6_eco, trial: setup fix by larger drive alone; stopped in the reroute's first pass
+     - 0 (worst +9.91 before the reroute)
+     - 0
+     - +2.5
+     - n/a
+     - 716 at 40% of the first pass
+     - not kept
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -371,3 +389,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-21-release-1.0: 2026-12-21-release-1.0.rst
 .. _2026-12-22-release-1.0: 2026-12-22-release-1.0.rst
 .. _2026-12-22-release-1.0-new-machine: 2026-12-22-release-1.0-new-machine.rst
+.. _2026-12-22-eco-larger-drive-trial: 2026-12-22-eco-larger-drive-trial.rst

@@ -58,8 +58,11 @@ What is open: nothing under the release bars. The limits of the command's figure
 locked figures that differ from the requirements are below the table. Two margins are thin. Hold
 at FF at the top is +1.5 ps at sign-off and +1.3 ps in flat timing over both levels. The top's
 routed setup depends on the ECO stage's setup fix, which took it from -12.65 ps to +9.91 ps on two
-endpoints by faster flavours alone; a build that misses on a path already at SLVT would need
-sizing or buffers, which the fix does not do.
+endpoints by faster flavours alone. A build that misses on a path already at SLVT would need a
+larger drive or buffers, which the fix does not do. A larger-drive step closed the top's setup
+with seven cells in a trial, but the stage's reroute of the changed cells left hundreds of router
+violations at both levels, and a buffer tried in the stage is timed without wires, so neither
+step was kept (run record *ECO stage: a larger drive in the setup fix, tried and not kept*).
 
 Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
 lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
@@ -81,7 +84,7 @@ runs of their own, since the command refuses `--release` with `--record`.
 | Clock insertion and skew | at most 595 ps, 100 ps over both levels | 506.8 ps; skew 84.6 ps (SS), 66.4 ps (TT), 59.9 ps (FF); each tile copy's own tree 179.6 to 181.3 ps with 17.9 ps of skew (SS) | `make check-clocks` |
 | Port registers | within 25 ps of their mean at SS and FF | 20.1 ps (SS), 22.3 ps (FF); sign-off's port skew items pass | as above |
 | Vt mix, tile | SLVT at most 35%, RVT at least 30%, after recovery | SLVT 0.0%, LVT 9.5%, RVT 90.5%; leakage 3.88 uW at TT, from 19.39 uW before recovery | `make check-vt`, ECO report |
-| Vt mix, top | as above | SLVT 3.3%, LVT 26.5%, RVT 70.2%; leakage 24.45 uW at TT, from 41.37 uW before recovery, in the ECO report (`make check-vt` reads 23.64 uW after recovery, without the constraints) | as above |
+| Vt mix, top | as above | SLVT 3.3%, LVT 26.5%, RVT 70.2%; leakage 24.45 uW at TT, from 41.37 uW before recovery, in the ECO report (`make check-vt` reads 23.64 uW after recovery, without the tile and SRAM views, whose outputs set the input states that the cells' leakage depends on) | as above |
 | Static IR drop | at most 3%: 1.0% tile, 2.0% top | tile 0.27%; top 1.39% (VDD), 1.53% (VSS) | sign-off `ir` |
 | Power | (recorded) | tile 4.39 mW; top 166.5 mW with the eight tiles and eleven SRAMs (estimate, counting the SRAMs both by their views, 44.2 mW, and at the stated 70 mW), workload at TT | sign-off `power`, *hiz: power by part* |
 | Scan shift | every chain shifts | tile: 4 chains; top: 40 chains through the tile copies | `make tile-scan-shift`, `make top-scan-shift` |
