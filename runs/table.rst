@@ -371,6 +371,24 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - n/a
      - 716 at 40% of the first pass
      - not kept
+   * - `2026-12-22-release-1.0-rebuilt-again`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, rebuilt on another new machine (ad890f9, restarted at 7a48381)
+     - 0 (worst +6.4)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1640 (67%)
+   * - `2026-12-22-release-1.0-rebuilt-again`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, release bars, rebuilt on another new machine (ad890f9, restarted at 7a48381)
+     - 0 (worst +10.9)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 48640 (55%)
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -390,3 +408,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-22-release-1.0: 2026-12-22-release-1.0.rst
 .. _2026-12-22-release-1.0-new-machine: 2026-12-22-release-1.0-new-machine.rst
 .. _2026-12-22-eco-larger-drive-trial: 2026-12-22-eco-larger-drive-trial.rst
+.. _2026-12-22-release-1.0-rebuilt-again: 2026-12-22-release-1.0-rebuilt-again.rst

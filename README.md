@@ -20,7 +20,10 @@ second clean checkout built the same databases, netlists, views and parasitics a
 both levels, and GDS files that differ only in their dates (run record *Repeatable flow*).
 On a new build machine, `make signoff` from a clean checkout of 9137b65, whose build inputs are
 those of 145944d, passed every step again and gave every figure of the release run (run record
-*Release 1.0 rebuilt on a new machine*).
+*Release 1.0 rebuilt on a new machine*). On the next new machine, `make signoff` of ad890f9, with
+the same build inputs and stopped and started again at 7a48381 as its run record says, once more
+passed every step with every figure of the release run (run record *Release 1.0 rebuilt again on
+a new machine*).
 `signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
