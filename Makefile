@@ -163,7 +163,7 @@ $(TILE)/5_2_drt.odb: $(TILE_STAMPS)/5_2_drt $(TILE)/5_1_grt.odb
 
 # POST-ROUTE ECO
 # Vt and power recovery on the routed tile, with its report in
-# reports/6_eco.txt. Only the nets of resized cells are routed again.
+# reports/6_eco.txt. Once a cell is resized, every signal net is routed again.
 $(TILE_STAMPS)/6_eco: $(TILE_STAMPS)/5_2_drt FORCE
 	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl scripts/vt_report.tcl $(TILE_SDC)
 
@@ -440,8 +440,8 @@ $(TOP)/5_2_drt.odb: $(TOP_STAMPS)/5_2_drt $(TOP)/5_1_grt.odb
 # POST-ROUTE ECO
 # As for the tile. The top's leakage and power at TT need the tile's typical
 # view beside the SRAMs' own. Sizing is kept at the top only where it saves
-# 5% of the leakage left after the Vt swaps, because routing its nets again
-# costs about one pass of the detailed router over the top, near an hour.
+# 5% of the leakage left after the Vt swaps, because it takes a second
+# detailed route of the whole top, which took 70 minutes in the routing stage.
 TOP_ECO_SIZING_MIN_SAVING := 0.05
 TOP_MACRO_LIBS_TT := $(TILE_VIEWS)/hiz_tile_tt.lib $(TOP_SRAM_LIBS)
 

@@ -531,18 +531,16 @@ progress "Vt recovery: [array size original] cells, leakage [format %.3f $vt_lea
 # SIZING
 # Then each cell with no pin on a clock or dont_touch net is tried one drive
 # smaller in its flavour, where the smaller cell fits in the larger one's
-# place. Within a flavour the smaller cell also leaks less. A resized cell's nets are routed again, so it
-# keeps 10 ps above the setup floor for the new wires, and the slew at its
-# loads stays within three quarters of the limit.
+# place. Within a flavour the smaller cell also leaks less. Every net is
+# routed again once a cell is resized, so a resized cell keeps 10 ps above the
+# setup floor for the new wires, and the slew at its loads stays within three
+# quarters of the limit.
 set sizing_margin 10.0
 set slew_share 0.75
 set slew_limit [sta::max_slew_check_limit]
 
-# Routing again after an ECO costs about one pass of the detailed router
-# over the whole block, however few nets changed, and the router also
-# reworks the neighbours of what it reads back as spacing errors. Sizing is
-# therefore kept only where it saves at least this share of the leakage
-# left after the Vt swaps.
+# Sizing costs a second detailed route of the whole block, so it is kept only
+# where it saves at least this share of the leakage left after the Vt swaps.
 set sizing_min_saving [expr {[info exists ::env(ECO_SIZING_MIN_SAVING)] ? $::env(ECO_SIZING_MIN_SAVING) : 0.01}]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
@@ -701,14 +699,18 @@ if {[dict size $moving] > 0} {
 }
 
 # ROUTE
-# Only the nets of resized and new cells lose their wires. The global router
-# routes them around all others, and the detailed router leaves every net
-# that has wires in its first passes. On a routed block it can stop with
-# DRT-1231 at a pin of a net that the ECO did not touch: that net then loses
-# its wires too and it runs again.
+# The nets of resized and new cells lose their wires, and the global router
+# routes them around all others. The detailed router would still work over
+# the whole block. On the tile, the 504 nets of 273 smaller cells took it as
+# long as the routing stage, and it stopped working on 114 violations of its
+# own count, half of them between untouched clock nets and the rails, though
+# sign-off found that layout clean. Every other signal net therefore loses
+# its wires too, and the router starts from the guides as in the routing
+# stage, which ends with none.
 set violations 0
 set antennas_before 0
 set antennas_after 0
+set routed_nets 0
 if {[dict size $reroute] > 0} {
   set antennas_before [check_antennas]
   dict for {name net} $reroute {
@@ -717,28 +719,20 @@ if {[dict size $reroute] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy [$net getWire]
+      incr routed_nets
+    }
+  }
+  incr routed_nets [dict size $reroute]
   if {[info exists ::env(ROUTE_THREADS)]} {
     set_thread_count $::env(ROUTE_THREADS)
   }
-  set route [list detailed_route -output_drc $build/reports/6_eco_violations.rpt -verbose 1]
-  for {set attempt 1} {1} {incr attempt} {
-    set route_log ""
-    if {![catch {tee -variable route_log $route} message]} {
-      break
-    }
-    if {$attempt == 5 || ![regexp {DRT-1231\] Pin (\S+) does not have access point} $route_log -> pin]} {
-      error $message
-    }
-    set net [[$block findITerm $pin] getNet]
-    progress "router found no access to $pin, routing [$net getName] again"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    dict set reroute [$net getName] $net
-  }
+  detailed_route -output_drc $build/reports/6_eco_violations.rpt -drc_report_iter_step 5 -verbose 1
   set violations [detailed_route_num_drvs]
   set antennas_after [check_antennas -report_file $build/reports/6_eco_antennas.rpt]
-  progress "routed [dict size $reroute] nets, $violations violations"
+  progress "routed $routed_nets nets, [dict size $reroute] of them on changed cells, $violations violations"
 }
 set channel [open $build/reports/6_eco_nets.txt w]
 puts $channel [join [lsort [dict keys $reroute]] "\n"]
@@ -747,9 +741,9 @@ close $channel
 write_db $build/6_eco.odb
 
 # FIGURES AFTER
-# A net routed again, or a neighbour that the router moved, can take a path
-# below its floor. Such a path gets its cells' old flavours back, which moves
-# no wire, so the extraction still holds and the database is written again.
+# The new wires can take a path below its floor. Such a path gets its cells'
+# old flavours back, which moves no wire, so the extraction still holds and
+# the database is written again.
 read_extracted $build/6_eco.odb $build/6_eco.spef
 if {[dict size $reroute] > 0 && [restore_floors "after routing" original 1] > 0} {
   write_db $build/6_eco.odb
@@ -805,7 +799,8 @@ if {$sizing_note ne ""} {
   lappend lines "note: $sizing_note"
 }
 if {[dict size $reroute] > 0} {
-  lappend lines "nets routed again: [dict size $reroute]" "router violations: $violations" \
+  lappend lines "nets on changed cells: [dict size $reroute]" "nets routed again: $routed_nets" \
+    "router violations: $violations" \
     "antenna violations: $antennas_before before, $antennas_after after"
 } else {
   lappend lines "nets routed again: none, so the router did not run"
