@@ -389,6 +389,33 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0
      - 0
      - 48640 (55%)
+   * - `2026-12-22-eco-full-reroute`_
+     - hiz_tile
+     - 7_final, sign-off passed but for ``record``; trial: sizing forced, changed cells' nets alone routed again, stage failed
+     - 0 (worst +5.9)
+     - 0
+     - +8.0
+     - n/a
+     - 114 (the router's count)
+     - 1632 (66%)
+   * - `2026-12-22-eco-full-reroute`_
+     - hiz
+     - 6_eco, trial: sizing forced, changed cells' nets alone routed again; stopped in the second try
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 656 after two passes
+     - not kept
+   * - `2026-12-22-eco-full-reroute`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS; trial: sizing forced, every signal net routed again (54ce443)
+     - 0 (worst +7.1)
+     - 0
+     - +9.0
+     - n/a
+     - 0
+     - 1632 (66%)
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -409,3 +436,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-22-release-1.0-new-machine: 2026-12-22-release-1.0-new-machine.rst
 .. _2026-12-22-eco-larger-drive-trial: 2026-12-22-eco-larger-drive-trial.rst
 .. _2026-12-22-release-1.0-rebuilt-again: 2026-12-22-release-1.0-rebuilt-again.rst
+.. _2026-12-22-eco-full-reroute: 2026-12-22-eco-full-reroute.rst

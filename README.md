@@ -23,7 +23,10 @@ those of 145944d, passed every step again and gave every figure of the release r
 *Release 1.0 rebuilt on a new machine*). On the next new machine, `make signoff` of ad890f9, with
 the same build inputs and stopped and started again at 7a48381 as its run record says, once more
 passed every step with every figure of the release run (run record *Release 1.0 rebuilt again on
-a new machine*).
+a new machine*). Since then, 54ce443 changed the ECO stage so that every signal net is routed
+again once a cell is resized. At the release's thresholds no cell is resized, and the changed
+stage wrote the release's databases unchanged at both levels (run record *ECO stage: every signal
+net routed again after sizing*).
 `signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
@@ -52,7 +55,10 @@ What is closed:
 - The post-route ECO stage at both levels: a setup fix by faster flavours where the routed block
   misses setup, then Vt and power recovery that keeps the cells on the paths into the tiles and
   SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
-  record *Vt and power recovery at both levels*).
+  record *Vt and power recovery at both levels*). Where sizing is kept, every signal net is routed
+  again from the guides. Forced on a copy of the routed tile, 273 smaller cells routed with no
+  violation and the tile gave SIGNOFF PASS (run record *ECO stage: every signal net routed again
+  after sizing*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
   and FF views as an integrator would read them.
@@ -63,9 +69,12 @@ at FF at the top is +1.5 ps at sign-off and +1.3 ps in flat timing over both lev
 routed setup depends on the ECO stage's setup fix, which took it from -12.65 ps to +9.91 ps on two
 endpoints by faster flavours alone. A build that misses on a path already at SLVT would need a
 larger drive or buffers, which the fix does not do. A larger-drive step closed the top's setup
-with seven cells in a trial, but the stage's reroute of the changed cells left hundreds of router
-violations at both levels, and a buffer tried in the stage is timed without wires, so neither
-step was kept (run record *ECO stage: a larger drive in the setup fix, tried and not kept*).
+with seven cells in a trial, but was dropped while the stage still routed only the changed cells'
+nets, which left hundreds of router violations at both levels, and a buffer tried in the stage is
+timed without wires (run record *ECO stage: a larger drive in the setup fix, tried and not
+kept*). The larger drive has not been tried with the new reroute. That reroute covers every
+signal net, not the changed cells' nets alone, so it costs a second detailed route of the block
+and can move slack on paths that the ECO did not change.
 
 Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
 lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
