@@ -84,6 +84,48 @@ The trial ran the stage of 54ce443. Its tile was filled, streamed and signed off
 checkout of a605b3d, whose sign-off configuration and limits are those of 54ce443: every check
 passed, ``record`` included (SIGNOFF PASS, 29 passed).
 
+At the top
+----------
+
+At the top, sizing kept 555 smaller cells, on 696 nets. The router took 69 minutes, as long as
+the routing stage (70), and ended with none:
+
+::
+
+   Number of violations = 8286, 746, 464, 2, 0
+   eco: routed 24935 nets, 696 of them on changed cells, 0 violations, 5033 s
+   eco: after routing: 3 paths below the floors, 10 cells put back, 5090 s
+   eco: after routing: 1 paths below the floors, 2579 cells put back, 5142 s
+   eco: after routing: 1 paths below the floors, 997 cells put back, 5163 s
+   eco: FAIL (setup 8.27 ps, below 9.91 ps before recovery)
+
+The new wires took one path 1.6 ps below the floor that the setup fix had left, and no flavour
+brought it back. The stage's last two rounds of undoing then put back every cell of the recovery,
+so the top kept its flavours from before recovery (leakage 40.75 uW against 24.45 uW in the
+release) and the stage failed, as it must. That database was still filled, streamed and signed
+off in the scratch checkout, with the release's tile views:
+
+==================================  ==============  ==============
+Figure (top)                        Release, no     Trial, sizing
+                                    sizing          and full reroute
+==================================  ==============  ==============
+Setup at SS (ECO report)            +9.91 ps        +8.27 ps
+Hold at FF (ECO report)             +2.53 ps        +3.47 ps
+Leakage at TT (ECO report)          24.45 uW        40.75 uW
+Cells resized                       0               555
+Nets routed again                   0               24,935
+Router violations                   0               0
+ECO stage verdict                   PASS            FAIL
+Sign-off setup, hold                +10.9, +1.5 ps  +12.2, +1.3 ps
+Sign-off power (workload)           166.53 mW       166.68 mW
+Wire length                         486,825 um      486,810 um
+Verdict                             SIGNOFF PASS    SIGNOFF PASS
+==================================  ==============  ==============
+
+So a full reroute of the top is clean by the router's count and by sign-off, and it moves slack
+by a few picoseconds either way. With the recovery undone, sign-off's worst setup rose by 1.3 ps
+and its worst hold fell by 0.2 ps, while the stage's own setup figure fell by 1.6 ps.
+
 The release is unchanged
 ------------------------
 
@@ -98,6 +140,11 @@ What is open
 - The stage no longer routes the changed cells' nets alone, as the ECO stage was first asked to.
   It routes every signal net, which costs a second detailed route of the block (22 minutes in the
   tile, about 70 at the top) and can move slack on paths that nothing in the ECO changed.
+- Where the new wires take a path below its floor, the stage can only put flavours back, which
+  does not regain slack lost to the wires on unchanged paths. It then undoes the whole recovery
+  and fails, as at the top here. Falling back to the database with the Vt swaps alone, on the
+  routed wires, would keep the recovery. That was not done, so at the top, and wherever a full
+  reroute moves the worst path, sizing gives a failed stage.
 - A larger drive in the setup fix, tried and dropped because its reroute failed (run record *ECO
   stage: a larger drive in the setup fix, tried and not kept*), was not tried again with the new
   reroute.

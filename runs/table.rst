@@ -416,6 +416,15 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - n/a
      - 0
      - 1632 (66%)
+   * - `2026-12-22-eco-full-reroute`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS; trial: sizing forced, every signal net routed again (54ce443), ECO stage failed on its setup floor and undid the recovery
+     - 0 (worst +12.2)
+     - 0
+     - +1.3
+     - n/a
+     - 0
+     - 48617 (55%)
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst

@@ -56,9 +56,9 @@ What is closed:
   misses setup, then Vt and power recovery that keeps the cells on the paths into the tiles and
   SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
   record *Vt and power recovery at both levels*). Where sizing is kept, every signal net is routed
-  again from the guides. Forced on a copy of the routed tile, 273 smaller cells routed with no
-  violation and the tile gave SIGNOFF PASS (run record *ECO stage: every signal net routed again
-  after sizing*).
+  again from the guides. Forced on copies of the routed databases, that routed 273 smaller cells
+  in the tile and 555 at the top with no violation, and both gave SIGNOFF PASS (run record *ECO
+  stage: every signal net routed again after sizing*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
   and FF views as an integrator would read them.
@@ -74,7 +74,9 @@ nets, which left hundreds of router violations at both levels, and a buffer trie
 timed without wires (run record *ECO stage: a larger drive in the setup fix, tried and not
 kept*). The larger drive has not been tried with the new reroute. That reroute covers every
 signal net, not the changed cells' nets alone, so it costs a second detailed route of the block
-and can move slack on paths that the ECO did not change.
+and can move slack on paths that the ECO did not change. At the top it took the stage's setup
+figure 1.6 ps below its floor, and the stage, which can then only put flavours back, undid the
+whole recovery and failed. A fallback to the Vt swaps alone on the routed wires is not written.
 
 Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
 lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
