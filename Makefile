@@ -163,10 +163,11 @@ $(TILE)/5_2_drt.odb: $(TILE_STAMPS)/5_2_drt $(TILE)/5_1_grt.odb
 
 # POST-ROUTE ECO
 # Vt and power recovery on the routed tile, with its report in
-# reports/6_eco.txt. The nets of resized cells are routed again. Where that
-# fails the stage or saves too little, the stage runs again without sizing.
+# reports/6_eco.txt. The nets of resized cells are routed again, with every
+# other net fixed. Where that fails the stage or saves too little, the stage
+# runs again without sizing.
 $(TILE_STAMPS)/6_eco: $(TILE_STAMPS)/5_2_drt FORCE
-	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl scripts/vt_report.tcl $(TILE_SDC)
+	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TILE_SDC)
 
 $(TILE)/6_eco.odb: $(TILE_STAMPS)/6_eco $(TILE)/5_2_drt.odb
 	$(call openroad_stage,hiz_tile,6_eco,flow/scripts/eco.tcl,,$(TILE_LAYERS) ROUTE_THREADS=$(TILE_ROUTE_THREADS))
@@ -441,13 +442,14 @@ $(TOP)/5_2_drt.odb: $(TOP_STAMPS)/5_2_drt $(TOP)/5_1_grt.odb
 # POST-ROUTE ECO
 # As for the tile. The top's leakage and power at TT need the tile's typical
 # view beside the SRAMs' own. Sizing is kept at the top only where it saves
-# 5% of the leakage left after the Vt swaps, because it takes a second
-# detailed route of the whole top, which took 70 minutes in the routing stage.
+# 5% of the leakage left after the Vt swaps, because its detailed route of the
+# changed nets took about 28 minutes in trials, against about 12 for the rest
+# of the stage.
 TOP_ECO_SIZING_MIN_SAVING := 0.05
 TOP_MACRO_LIBS_TT := $(TILE_VIEWS)/hiz_tile_tt.lib $(TOP_SRAM_LIBS)
 
 $(TOP_STAMPS)/6_eco: $(TOP_STAMPS)/5_2_drt $(TILE_VIEWS)/hiz_tile_tt.lib FORCE
-	@$(STAMP) $@ $< -t "$(TOP_LAYERS) $(TOP_ECO_SIZING_MIN_SAVING)" $(SHARED_TCL) flow/scripts/eco.tcl scripts/vt_report.tcl $(TOP_SDC) $(TILE_VIEWS)/hiz_tile_tt.lib
+	@$(STAMP) $@ $< -t "$(TOP_LAYERS) $(TOP_ECO_SIZING_MIN_SAVING)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TOP_SDC) $(TILE_VIEWS)/hiz_tile_tt.lib
 
 $(TOP)/6_eco.odb: $(TOP_STAMPS)/6_eco $(TOP)/5_2_drt.odb
 	$(call top_stage,6_eco,flow/scripts/eco.tcl,,$(TOP_LAYERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_SIZING_MIN_SAVING=$(TOP_ECO_SIZING_MIN_SAVING) MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)")

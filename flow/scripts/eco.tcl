@@ -154,6 +154,17 @@ proc cell_slack {pins} {
   return $worst
 }
 
+proc hold_slack {pins} {
+  set worst 1e30
+  foreach pin $pins {
+    set slack [get_property $pin slack_min]
+    if {[string is double -strict $slack] && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
 # A register's clock pin load differs by flavour, so a swap moves the clock
 # arrival of every sink on each clock net from the root to that register.
 # These are the register's clock neighbours. Port delays count from a
@@ -355,24 +366,18 @@ proc changed_on_paths {path_ends depth} {
   return [dict keys $names]
 }
 
-proc undo {table names flavour_only} {
+proc undo {table names} {
   upvar #0 $table targets
   set count 0
   foreach name $names {
     if {![info exists targets($name)]} continue
     set inst [$::block findInst $name]
     set target $targets($name)
-    if {$flavour_only} {
-      regexp {_ASAP7_75t_(SL|L|R)$} $target -> flavour
-      set target [regsub {_(SL|L|R)$} [[$inst getMaster] getName] "_$flavour"]
-    }
     if {$target ne [[$inst getMaster] getName]} {
       $inst swapMaster [$::db findMaster $target]
       incr count
     }
-    if {$target eq $targets($name)} {
-      unset targets($name)
-    }
+    unset targets($name)
     if {[info exists ::original($name)] && [[$inst getMaster] getName] eq $::original($name)} {
       unset ::original($name)
     }
@@ -382,7 +387,7 @@ proc undo {table names flavour_only} {
 
 # The paths are turned into cell names at once, because the next worst
 # slack invalidates them.
-proc restore_floors {step table flavour_only} {
+proc restore_floors {step table} {
   upvar #0 $table targets
   set total 0
   foreach round {1 2 3 4 5} {
@@ -416,7 +421,7 @@ proc restore_floors {step table flavour_only} {
     } elseif {$round == 5} {
       set names [array names targets]
     }
-    set count [undo $table $names $flavour_only]
+    set count [undo $table $names]
     incr total $count
     progress "$step: $paths paths below the floors, $count cells put back"
   }
@@ -432,12 +437,13 @@ proc restore_floors {step table flavour_only} {
 # register's swap also only where the worst setup does not fall, since its
 # flavour moves its clock neighbours. The recovery below then holds the new
 # figures.
-set fix_swaps {}
-if {$setup_floor < 0.0} {
+proc faster_flavours {step setup_target hold_target} {
+  set swaps {}
   set tried [dict create]
   foreach round {1 2 3 4 5 6} {
     scan_enable_low 1
-    set ends [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 50 -endpoint_path_count 1]
+    set ends [find_timing_paths -path_delay max -corner SS -slack_max $setup_target \
+      -group_path_count 50 -endpoint_path_count 1]
     set cells {}
     foreach path_end $ends {
       foreach pin [[$path_end path] pins] {
@@ -448,7 +454,7 @@ if {$setup_floor < 0.0} {
         if {[dict exists $tried $name]} continue
         dict set tried $name 1
         set master [$inst getMaster]
-        if {[$master getType] ni $standard_types || [$inst isDoNotTouch]} continue
+        if {[$master getType] ni $::standard_types || [$inst isDoNotTouch]} continue
         if {![regexp {_ASAP7_75t_(L|R)$} [$master getName]]} continue
         set clock_driver 0
         foreach output [output_pins $inst] {
@@ -475,22 +481,83 @@ if {$setup_floor < 0.0} {
         set worst [worst_setup]
       }
       foreach target [expr {$flavour eq "R" ? {L SL} : {SL}}] {
-        $inst swapMaster [$db findMaster $base$target]
+        $inst swapMaster [$::db findMaster $base$target]
         scan_enable_low 1
         set gained [expr {[cell_slack $pins] > $slack + 0.005}]
         scan_enable_low 0
         if {$gained && $register} {
           set gained [expr {[worst_setup] >= $worst - 0.005}]
         }
-        if {$gained && [worst_hold] >= $hold_floor - 0.005} {
-          lappend fix_swaps [list [$inst getName] [$master getName] $base$target]
+        if {$gained && [worst_hold] >= $hold_target - 0.005} {
+          lappend swaps [list [$inst getName] [$master getName] $base$target]
           break
         }
         $inst swapMaster $master
       }
     }
-    progress "setup fix round $round: [llength $ends] failing endpoints, [llength $fix_swaps] cells swapped so far, worst setup [format %.2f [worst_setup]] ps"
+    progress "$step round $round: [llength $ends] failing endpoints, [llength $swaps] cells swapped so far, worst setup [format %.2f [worst_setup]] ps"
   }
+  return $swaps
+}
+
+# A cell on a path below the hold floor takes a slower flavour only where
+# the worst hold path through it gains and the worst setup stays at or
+# above its floor. Registers keep theirs, since a register's flavour moves
+# its clock neighbours.
+proc slower_flavours {step hold_target setup_target} {
+  set swaps {}
+  set tried [dict create]
+  foreach round {1 2 3 4 5 6} {
+    set ends [find_timing_paths -path_delay min -corner FF -slack_max $hold_target \
+      -group_path_count 50 -endpoint_path_count 1]
+    set cells {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
+        set name [$inst getName]
+        if {[dict exists $tried $name]} continue
+        dict set tried $name 1
+        set master [$inst getMaster]
+        if {[$master getType] ni $::standard_types || [$inst isDoNotTouch] || [$master isSequential]} continue
+        if {![regexp {_ASAP7_75t_(SL|L)$} [$master getName]]} continue
+        set clock_driver 0
+        foreach output [output_pins $inst] {
+          if {[sta::is_clock $output]} {
+            set clock_driver 1
+          }
+        }
+        if {!$clock_driver} {
+          lappend cells $inst
+        }
+      }
+    }
+    if {![llength $ends] || ![llength $cells]} break
+    foreach inst $cells {
+      set master [$inst getMaster]
+      regexp {^(.*_ASAP7_75t_)(SL|L)$} [$master getName] -> base flavour
+      set pins [output_pins $inst]
+      sta::arrivals_invalid
+      set slack [hold_slack $pins]
+      foreach target [expr {$flavour eq "SL" ? {L R} : {R}}] {
+        $inst swapMaster [$::db findMaster $base$target]
+        sta::arrivals_invalid
+        if {[hold_slack $pins] > $slack + 0.005 && [worst_setup] >= $setup_target - 0.005} {
+          lappend swaps [list [$inst getName] [$master getName] $base$target]
+          break
+        }
+        $inst swapMaster $master
+      }
+    }
+    progress "$step round $round: [llength $ends] failing endpoints, [llength $swaps] cells swapped so far, worst hold [format %.2f [worst_hold]] ps"
+  }
+  return $swaps
+}
+
+set fix_swaps {}
+if {$setup_floor < 0.0} {
+  set fix_swaps [faster_flavours "setup fix" 0.0 $hold_floor]
   set fixed [figures]
   progress "after setup fix $fixed"
   set setup_floor [dict get $fixed setup]
@@ -525,7 +592,7 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   }
 }
 scan_enable_low 0
-restore_floors "Vt recovery" original 0
+restore_floors "Vt recovery" original
 set vt_leakage [cell_leakage]
 progress "Vt recovery: [array size original] cells, leakage [format %.3f $vt_leakage] uW"
 
@@ -540,9 +607,9 @@ set sizing_margin 10.0
 set slew_share 0.75
 set slew_limit [sta::max_slew_check_limit]
 
-# Sizing costs a detailed route of the changed cells' nets, which also moves
-# wires nearby, so it is kept only where it saves at least this share of the
-# leakage left after the Vt swaps.
+# Sizing costs a detailed route of the changed cells' nets, whose new wires
+# also couple to the nets beside them, so it is kept only where it saves at
+# least this share of the leakage left after the Vt swaps.
 set sizing_min_saving [expr {[info exists ::env(ECO_SIZING_MIN_SAVING)] ? $::env(ECO_SIZING_MIN_SAVING) : 0.01}]
 
 set top_layer $::env(TOP_ROUTING_LAYER)
@@ -673,20 +740,20 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   }
 }
 scan_enable_low 0
-restore_floors "sizing" presize 0
+restore_floors "sizing" presize
 
 # Sizing must leave no new slew or capacitance violation. Fanout does not
 # change.
 sta::arrivals_invalid
 if {[sta::max_slew_violation_count] > [dict get $before slew_violations]
     || [sta::max_capacitance_violation_count] > [dict get $before capacitance_violations]} {
-  progress "sizing: new slew or capacitance violations, [undo presize [array names presize] 0] cells put back"
+  progress "sizing: new slew or capacitance violations, [undo presize [array names presize]] cells put back"
 }
 
 set sizing_saving [expr {$vt_leakage - [cell_leakage]}]
 set sizing_note ""
 if {$sizing_saving < $sizing_min_saving * $vt_leakage} {
-  set count [undo presize [array names presize] 0]
+  set count [undo presize [array names presize]]
   if {$count > 0} {
     set sizing_note [format "sizing of %d cells would save %.3f uW (%.2f%%), less than %.0f%%, and was undone" \
       $count $sizing_saving [expr {100.0 * $sizing_saving / $vt_leakage}] [expr {100.0 * $sizing_min_saving}]]
@@ -753,10 +820,12 @@ if {[dict size $moving] > 0} {
 }
 
 # ROUTE
-# The nets of resized and new cells lose their wires, the global router
-# routes them around all others, and the detailed router routes them and
-# works on the rest only where a violation lies. Every other net keeps its
-# wires.
+# The nets of resized and new cells lose their wires and the global router
+# routes them around all others. Every other net is fixed for the detailed
+# router, which then routes the changed nets alone and moves no other wire.
+# Left free, it rewrote about 1,600 nets near those that it was given on the
+# tile, clock nets among them. The fixed nets are written back as routed
+# from the same records, which the stage checks by checksum.
 #
 # The tree's root nets carry non-default rules at double spacing. Read back
 # from the database, the stubs where those nets reach their pins on M1 and
@@ -770,7 +839,14 @@ set violations 0
 set router_failed 0
 set antennas_before 0
 set antennas_after 0
+set fixed_count 0
+set freed_count 0
+set unrouted 0
+set router_rewritten 0
+set router_moved 0
+set restore_mismatches 0
 if {[dict size $reroute] > 0} {
+  source flow/scripts/wires.tcl
   set antennas_before [check_antennas]
   dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
@@ -778,65 +854,191 @@ if {[dict size $reroute] > 0} {
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-  set rules [dict create]
+  set channel [open $build/6_eco_rules.txt w]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      dict set rules [$net getName] [$net getNonDefaultRule]
+      puts $channel [list [$net getName] [[$net getNonDefaultRule] getName]]
       $net setNonDefaultRule NULL
     }
   }
-  if {[info exists ::env(ROUTE_THREADS)]} {
-    set_thread_count $::env(ROUTE_THREADS)
-  }
+  close $channel
 
-  # The router can stop at a pin that it finds no access point for, on a net
-  # that the ECO did not change (DRT-1231), as it did twice at the top. Each
-  # such net then loses its wires too, and the router runs again from its
-  # guides, up to three times in all.
+  # fixed nets
+  set kept [dict create]
+  set kept_box [dict create]
+  set kept_sums [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} continue
+    set name [$net getName]
+    set steps [wire_steps $wire]
+    dict set kept $name $steps
+    dict set kept_box $name [wire_box $steps]
+    set routed_sum [zlib crc32 [wire_raw $wire]]
+    wire_write $wire $steps FIXED
+    dict set kept_sums $name [list [zlib crc32 [wire_raw $wire]] $routed_sum]
+  }
+  set fixed_count [dict size $kept]
+  progress "$fixed_count nets fixed for the router"
+  write_db $build/6_eco_route.odb
+
+  # Where the router can't clear a violation among fixed wires, or stops at a
+  # pin that it finds no access point for (DRT-1231, seen twice at the top),
+  # the fixed nets named in it or with a wire within 1 um of it lose their
+  # wires too, and the router runs again from their guides. A pass ends after
+  # ten iterations, because the router otherwise works on to its limit of 64
+  # on a violation that no free wire can clear.
+  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $stage_threads}]
+  set unit [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.0 * $unit)}]
+  set freed {}
   foreach pass {1 2 3} {
-    utl::teeStringBegin
-    set router_failed [catch {
-      detailed_route -output_drc $build/reports/6_eco_violations.rpt -drc_report_iter_step 5 -verbose 1
-    } router_error]
-    set router_log [utl::teeStringEnd]
-    if {!$router_failed} break
-    set added 0
-    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} continue
-      set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
-      set net [$iterm getNet]
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        dict set reroute [$net getName] $net
-        incr added
+    set channel [open $build/6_eco_freed.txt w]
+    puts $channel [join $freed "\n"]
+    close $channel
+    set ::env(ECO_ROUTE_STEP) route
+    set ::env(ECO_ROUTE_DB) $build/6_eco_route.odb
+    set ::env(ECO_ROUTE_FREED) $build/6_eco_freed.txt
+    set ::env(ECO_ROUTE_REPORT) $build/reports/6_eco_violations.rpt
+    file delete $build/reports/6_eco_violations.rpt
+    if {[catch {exec openroad -exit -no_init -threads $route_threads flow/scripts/eco_route.tcl 2>@1} router_log]} {
+      set router_failed 1
+      set router_error "router session failed"
+      break
+    }
+    puts $router_log
+    set freed {}
+    if {[regexp {eco_route: stopped \((.*)\)} $router_log -> router_error]} {
+      set router_failed 1
+      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {
+        set split [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+        if {$inst eq "NULL"} continue
+        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $kept [[$iterm getNet] getName]]} {
+          lappend freed [[$iterm getNet] getName]
+        }
+      }
+    } elseif {[regexp {eco_route: (\d+) violations} $router_log -> violations]
+              && [regexp {eco_route: rewritten (\d+) moved (\d+)} $router_log -> rewritten moved]} {
+      set router_failed 0
+      incr router_rewritten $rewritten
+      incr router_moved $moved
+      if {$violations == 0} break
+      set channel [open $build/reports/6_eco_violations.rpt]
+      set text [read $channel]
+      close $channel
+      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
+        if {[dict exists $kept $name]} {
+          lappend freed $name
+        }
+      }
+      set box_pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
+      foreach {match x1 y1 x2 y2} [regexp -all -inline $box_pattern $text] {
+        set left [expr {round($x1 * $unit) - $margin}]
+        set bottom [expr {round($y1 * $unit) - $margin}]
+        set right [expr {round($x2 * $unit) + $margin}]
+        set top [expr {round($y2 * $unit) + $margin}]
+        dict for {name box} $kept_box {
+          if {$box eq ""} continue
+          lassign $box box_left box_bottom box_right box_top
+          if {$box_left > $right || $box_right < $left || $box_bottom > $top || $box_top < $bottom} continue
+          if {[wire_in_box [dict get $kept $name] [list $left $bottom $right $top]]} {
+            lappend freed $name
+          }
+        }
+      }
+    } else {
+      set router_failed 1
+      set router_error "no result from the router session"
+      break
+    }
+    set freed [lsort -unique $freed]
+    foreach name $freed {
+      dict set reroute $name [$block findNet $name]
+      foreach table {kept kept_box kept_sums} {
+        dict unset $table $name
       }
     }
-    progress "router stopped in pass $pass ($router_error), $added more nets lose their wires"
-    if {$added == 0} break
+    incr freed_count [llength $freed]
+    set outcome [expr {$router_failed ? "stopped ($router_error)" : "$violations violations"}]
+    progress "router pass $pass: $outcome, [llength $freed] fixed nets lose their wires"
+    if {[llength $freed] == 0} break
   }
-  set violations [detailed_route_num_drvs]
-  dict for {name rule} $rules {
-    [$block findNet $name] setNonDefaultRule $rule
+
+  # fixed nets back to routed
+  if {!$router_failed} {
+    set ::env(ECO_ROUTE_STEP) restore
+    set ::env(ECO_ROUTE_CHECKSUMS) $build/6_eco_checksums.txt
+    set ::env(ECO_ROUTE_RULES) $build/6_eco_rules.txt
+    set ::env(ECO_ROUTE_ANTENNAS) $build/reports/6_eco_antennas.rpt
+    set ::env(ECO_ROUTE_OUT) $build/6_eco.odb
+    if {[catch {exec openroad -exit -no_init -threads $stage_threads flow/scripts/eco_route.tcl 2>@1} restore_log]
+        || ![regexp {eco_route: unrouted (\d+)} $restore_log -> unrouted]
+        || ![regexp {eco_route: antennas (\d+)} $restore_log -> antennas_after]} {
+      set router_failed 1
+      set router_error "the fixed nets were not put back ($restore_log)"
+    } else {
+      set channel [open $build/6_eco_checksums.txt]
+      set restored [dict create]
+      foreach line [split [string trim [read $channel]] "\n"] {
+        lassign $line name fixed_sum routed_sum
+        dict set restored $name [list $fixed_sum $routed_sum]
+      }
+      close $channel
+      dict for {name sums} $kept_sums {
+        if {![dict exists $restored $name] || [dict get $restored $name] ne $sums} {
+          incr restore_mismatches
+        }
+      }
+      foreach name [dict keys $restored] {
+        if {![dict exists $kept_sums $name]} {
+          incr restore_mismatches
+        }
+      }
+    }
   }
-  set antennas_after [check_antennas -report_file $build/reports/6_eco_antennas.rpt]
-  progress "routed [dict size $reroute] nets, $violations violations"
+  progress "routed [dict size $reroute] nets, $violations violations, $unrouted without wires,\
+    $router_moved fixed nets moved, $restore_mismatches not restored"
 }
 set channel [open $build/reports/6_eco_nets.txt w]
 puts $channel [join [lsort [dict keys $reroute]] "\n"]
 close $channel
 
-write_db $build/6_eco.odb
+# Without sizing this session holds the final wires, and with it the router's
+# sessions wrote them. A stage whose router failed writes its own, and fails.
+if {[dict size $reroute] == 0 || $router_failed} {
+  write_db $build/6_eco.odb
+}
 
 # FIGURES AFTER
-# The new wires can take a path below its floor. Such a path gets its cells'
-# old flavours back, which moves no wire, so the extraction still holds and
-# the database is written again.
+# The new wires can take a path below its floor, also one that no change
+# touched, by their coupling to its nets. A path below the setup floor then
+# takes faster flavours on its cells, as in the setup fix, and one below the
+# hold floor slower flavours on its combinational cells. Neither moves a
+# wire, so the extraction still holds and the database is written again.
 read_extracted $build/6_eco.odb $build/6_eco.spef
-if {[dict size $reroute] > 0 && !$router_failed && [restore_floors "after routing" original 1] > 0} {
-  write_db $build/6_eco.odb
+set floor_swaps {}
+if {[dict size $reroute] > 0 && !$router_failed} {
+  set hold_now [worst_hold]
+  if {[worst_setup] < $setup_floor - 0.005} {
+    lappend floor_swaps {*}[faster_flavours "setup after routing" [expr {$setup_floor - 0.005}] \
+      [expr {min($hold_floor, $hold_now)}]]
+  }
+  set setup_now [worst_setup]
+  if {[worst_hold] < $hold_floor - 0.005} {
+    lappend floor_swaps {*}[slower_flavours "hold after routing" [expr {$hold_floor - 0.005}] \
+      [expr {min($setup_floor, $setup_now)}]]
+  }
+  if {[llength $floor_swaps] > 0} {
+    set script [list "read_db $build/6_eco.odb"]
+    foreach swap $floor_swaps {
+      lassign $swap name from to
+      lappend script "\[\[ord::get_db_block\] findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $to\]"
+    }
+    lappend script "write_db $build/6_eco.odb"
+    exec openroad -exit -no_init -threads 1 << [join $script "\n"] >@ stdout 2>@ stderr
+  }
 }
 set after [figures]
 progress "after recovery $after"
@@ -889,8 +1091,15 @@ if {$sizing_note ne ""} {
   lappend lines "note: $sizing_note"
 }
 if {[dict size $reroute] > 0} {
-  lappend lines "nets routed again: [dict size $reroute]" "router violations: $violations" \
+  lappend lines "nets routed again: [dict size $reroute], $freed_count of them freed after the first pass" \
+    "nets fixed for the router: $fixed_count, rewritten by it: $router_rewritten, moved by it: $router_moved,\
+      not restored exactly: $restore_mismatches" \
+    "nets left without wires: $unrouted" "router violations: $violations" \
     "antenna violations: $antennas_before before, $antennas_after after"
+  lappend lines "flavours changed after routing: [llength $floor_swaps]"
+  foreach swap $floor_swaps {
+    lappend lines "  [join $swap { }]"
+  }
 } else {
   lappend lines "nets routed again: none, so the router did not run"
 }
@@ -926,6 +1135,12 @@ if {$router_failed} {
 } elseif {$violations > 0} {
   lappend failures "$violations router violations"
 }
+if {$unrouted > 0} {
+  lappend failures "$unrouted nets left without wires"
+}
+if {$router_moved > 0 || $restore_mismatches > 0} {
+  lappend failures "$router_moved fixed nets moved by the router, $restore_mismatches not restored exactly"
+}
 if {$antennas_after > $antennas_before} {
   lappend failures "antenna violations rose from $antennas_before to $antennas_after"
 }
@@ -944,10 +1159,8 @@ lappend lines "" [expr {[llength $failures] == 0 ? "eco: PASS" : "eco: FAIL ([jo
 
 # FALLBACK
 # Where routed sizing fails the stage, or saves less leakage after routing
-# than it must to be kept, the stage runs again without sizing. Putting
-# flavours back can't regain slack that the new wires took on paths that no
-# swap touched, and at the top it once undid the whole recovery and failed.
-# The second run keeps the Vt swaps on the routed block's own wires.
+# than it must to be kept, the stage runs again without sizing. The second
+# run keeps the Vt swaps on the routed block's own wires.
 set fallback_reason ""
 if {[dict size $reroute] > 0 && !$fallback} {
   set routed_saving [expr {$vt_leakage - [dict get $after leakage]}]
