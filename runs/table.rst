@@ -461,6 +461,24 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - n/a
      - 0 (the router's count)
      - not kept
+   * - `2026-12-23-eco-fixed-wires`_
+     - hiz_tile
+     - 6_eco, trial: sizing kept by force, every other net fixed for the router, two router passes; floors held by nine faster flavours; SIGNOFF PASS
+     - 0 (ECO report: +6.65)
+     - 0
+     - +8.7 (ECO report)
+     - n/a
+     - 0 (the router's count)
+     - not kept
+   * - `2026-12-23-eco-fixed-wires`_
+     - hiz
+     - 6_eco, trial: sizing forced, every other net fixed for the router; routed clean, hold 0.37 ps below its floor, so the stage ran again without sizing and passed
+     - 0 (ECO report: +10.18 routed)
+     - 0
+     - +2.1 (ECO report, routed)
+     - n/a
+     - 0 (the router's count)
+     - not kept
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -483,3 +501,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-22-release-1.0-rebuilt-again: 2026-12-22-release-1.0-rebuilt-again.rst
 .. _2026-12-22-eco-full-reroute: 2026-12-22-eco-full-reroute.rst
 .. _2026-12-23-eco-changed-nets: 2026-12-23-eco-changed-nets.rst
+.. _2026-12-23-eco-fixed-wires: 2026-12-23-eco-fixed-wires.rst

@@ -25,10 +25,12 @@ the same build inputs and stopped and started again at 7a48381 as its run record
 passed every step with every figure of the release run (run record *Release 1.0 rebuilt again on
 a new machine*). Since then, the ECO stage has changed twice. 54ce443 routed every signal net
 again once a cell was resized, and c7e01cc and 9c58ec3 route the changed cells' nets alone and
-run the stage again without sizing where routed sizing fails. At the release's thresholds no cell is resized,
-and both changed stages wrote the release's netlists and parasitics at both levels (run records
-*ECO stage: every signal net routed again after sizing* and *ECO stage: changed cells' nets
-alone, and a fallback to the Vt swaps*).
+run the stage again without sizing where routed sizing fails. The stage now also fixes every
+other net for the router, runs each router pass in a session of its own and holds the floors
+after routing by flavours. At the release's thresholds no cell is resized, and each changed
+stage wrote the release's netlists and parasitics at both levels (run records *ECO stage: every
+signal net routed again after sizing*, *ECO stage: changed cells' nets alone, and a fallback to
+the Vt swaps* and *ECO stage: every other net fixed for the router*).
 `signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
@@ -58,13 +60,14 @@ What is closed:
   misses setup, then Vt and power recovery that keeps the cells on the paths into the tiles and
   SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
   record *Vt and power recovery at both levels*). Where sizing is kept, the changed cells' nets
-  alone are routed again. The tree's root nets lose their non-default rules for the router, which
-  otherwise stops on the routed block read back from disk, and a net whose pin the router finds
-  no access point for is routed again too. The scan enable tree keeps its sizes, as the clock
-  tree does. Where routed sizing fails the stage or saves too little, the stage runs again with
-  the Vt swaps alone. Forced on a copy of the routed tile, the 503 nets of 273 smaller cells
-  routed clean in about ten minutes, against 22 for every net (run record *ECO stage: changed
-  cells' nets alone, and a fallback to the Vt swaps*).
+  alone are routed again, with every other net fixed for the router and written back exactly,
+  each router pass in a session of its own, and fixed nets within 1 um of a violation freed for
+  the next pass. Paths that the new wires take below a floor get faster flavours, or slower ones
+  for hold. The tree's root nets lose their non-default rules for the router, and the scan enable
+  tree keeps its sizes, as the clock tree does. Where routed sizing fails the stage or saves too
+  little, the stage runs again with the Vt swaps alone. Forced on a copy of the routed tile,
+  sizing of 272 cells routed clean in two passes, moved no other net, and the database gave
+  SIGNOFF PASS (run record *ECO stage: every other net fixed for the router*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
   and FF views as an integrator would read them.
@@ -78,14 +81,13 @@ larger drive or buffers, which the fix does not do. A larger-drive step closed t
 with seven cells in a trial, but was dropped while the stage still routed only the changed cells'
 nets, which left hundreds of router violations at both levels, and a buffer tried in the stage is
 timed without wires (run record *ECO stage: a larger drive in the setup fix, tried and not
-kept*). The larger drive has not been tried with the new routing. With the changed cells' nets
-alone routed again, sizing has not passed the stage in any trial. The router also rewrites wires near the nets that it is given, clock nets
-among them, and on the tile that took a path that no change touched 0.25 ps below the stage's
-floor, which is the worst slack before recovery. The stage then ran again with the Vt swaps
-alone, as it now does wherever routed sizing fails. At the top, 314 smaller cells, with the scan
-enable tree kept at its sizes, routed clean in 26 minutes, and the moved clock arrivals took
-setup 0.47 ps and hold 0.45 ps below their floors, so the stage again kept the Vt swaps alone.
-None of these trial databases went through sign-off.
+kept*). The larger drive has not been tried with the new routing. Sizing itself saves only 0.34% of the tile's leakage after
+the Vt swaps and 0.10% of the top's, and the flavours that hold the floors after routing cost
+more than that: the tile's forced trial leaked 3.932 uW against 3.881 uW with the Vt swaps
+alone. The build therefore keeps the Vt swaps alone at both levels. At the top, routed sizing
+left hold 0.37 ps below its floor on a path that the stage's hold fix could not change, so the
+stage ran again without it (run record *ECO stage: every other net fixed for the router*). No
+routed-sizing database of the top has been through sign-off since the full reroute of 425180d.
 
 Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
 lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
