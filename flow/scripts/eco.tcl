@@ -555,9 +555,147 @@ proc slower_flavours {step hold_target setup_target} {
   return $swaps
 }
 
+# The scan enable tree keeps its sizes, as the clock tree does. Each of its
+# leaf nets reaches about 40 SE pins beside the rails, and at the top the
+# router left 69 violations on 170 such nets routed again, none of them
+# cleared in its last passes.
+proc scan_enable_tree {} {
+  set names [dict create]
+  set port [$::block findBTerm scan_en]
+  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
+    return $names
+  }
+  set nets [list [$port getNet]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $names [$inst getName]]} continue
+      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
+      dict set names [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  return $names
+}
+
+set scan_enable_cells [scan_enable_tree]
+
+# DRIVE
+# Where the flavours leave a path short, each of its cells is tried one
+# drive larger in its flavour, kept under the same checks, and the worst
+# setup must not fall, since the larger input load slows the cell's driver
+# on its other paths. A larger cell needs room, so it is placed and its nets
+# are routed again below with every other cell locked and every other net
+# fixed. Cells on clock or dont_touch nets and the scan enable tree keep
+# their sizes.
+#
+# The fix adds no buffer. A buffer changes the connections of a net, and
+# this session then times the net without its extracted wires: on the tile,
+# nine buffers tried and taken out again left the worst setup at a false
+# 21.6 ps against 6.6 ps. A path that flavours and drive can't close fails
+# the stage.
+set dont_use_masters [lmap cell [get_lib_cells -quiet {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*}] {get_name $cell}]
+
+proc larger_master {master} {
+  set name [$master getName]
+  set best NULL
+  if {[regexp {^([A-Z0-9]+)x[0-9]+f?(_ASAP7_75t_(SL|L|R))$} $name -> family suffix]} {
+    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
+    set area [expr {[$master getWidth] * [$master getHeight]}]
+    set best_area 0
+    foreach lib [$::db getLibs] {
+      foreach other [$lib getMasters] {
+        if {![regexp "^${family}x\[0-9\]+f?${suffix}\$" [$other getName]]} continue
+        if {[$other getName] in $::dont_use_masters} continue
+        set other_area [expr {[$other getWidth] * [$other getHeight]}]
+        if {$other_area <= $area || ($best_area > 0 && $other_area >= $best_area)} continue
+        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
+        set best $other
+        set best_area $other_area
+      }
+    }
+  }
+  return $best
+}
+
+proc resizable {inst} {
+  if {[dict exists $::scan_enable_cells [$inst getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc larger_drives {step setup_target hold_target} {
+  set changes {}
+  set tried [dict create]
+  foreach round {1 2 3 4} {
+    if {[worst_setup] >= $setup_target} break
+    scan_enable_low 1
+    set ends [find_timing_paths -path_delay max -corner SS -slack_max $setup_target \
+      -group_path_count 50 -endpoint_path_count 1]
+    set cells {}
+    foreach path_end $ends {
+      foreach pin [[$path_end path] pins] {
+        set term [sta::sta_to_db_pin $pin]
+        if {$term eq "NULL"} continue
+        set inst [$term getInst]
+        if {[dict exists $tried [$inst getName]]} continue
+        dict set tried [$inst getName] 1
+        if {[[$inst getMaster] getType] ni $::standard_types || [$inst isDoNotTouch]} continue
+        if {![resizable $inst] || [larger_master [$inst getMaster]] eq "NULL"} continue
+        lappend cells $inst
+      }
+    }
+    scan_enable_low 0
+    if {![llength $cells]} break
+    foreach inst $cells {
+      set master [$inst getMaster]
+      set larger [larger_master $master]
+      set pins [timed_pins $inst]
+      scan_enable_low 1
+      set slack [cell_slack $pins]
+      scan_enable_low 0
+      set worst [worst_setup]
+      $inst swapMaster $larger
+      scan_enable_low 1
+      set gained [expr {[cell_slack $pins] > $slack + 0.005}]
+      scan_enable_low 0
+      if {$gained && [worst_setup] >= $worst - 0.005 && [worst_hold] >= $hold_target - 0.005} {
+        lappend changes [list [$inst getName] [$master getName] [$larger getName]]
+      } else {
+        $inst swapMaster $master
+      }
+    }
+    progress "$step round $round: [llength $changes] cells larger so far, worst setup [format %.2f [worst_setup]] ps"
+  }
+  return $changes
+}
+
+# ECO_SETUP_FIX names the steps of the fix and ECO_SETUP_TARGET the slack
+# that it aims at, so that a trial can take a block that the flavours alone
+# would close through the larger drive.
+set fix_steps [expr {[info exists ::env(ECO_SETUP_FIX)] ? $::env(ECO_SETUP_FIX) : "flavour drive"}]
+set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set fix_swaps {}
-if {$setup_floor < 0.0} {
-  set fix_swaps [faster_flavours "setup fix" 0.0 $hold_floor]
+set fix_resized {}
+if {$setup_floor < $setup_target} {
+  if {"flavour" in $fix_steps} {
+    set fix_swaps [faster_flavours "setup fix" $setup_target $hold_floor]
+  }
+  if {"drive" in $fix_steps && [worst_setup] < $setup_target} {
+    set fix_resized [larger_drives "setup fix, drive" $setup_target $hold_floor]
+  }
   set fixed [figures]
   progress "after setup fix $fixed"
   set setup_floor [dict get $fixed setup]
@@ -643,47 +781,8 @@ proc smaller_master {master} {
   return $best
 }
 
-# The scan enable tree keeps its sizes, as the clock tree does. Each of its
-# leaf nets reaches about 40 SE pins beside the rails, and at the top the
-# router left 69 violations on 170 such nets routed again, none of them
-# cleared in its last passes.
-proc scan_enable_tree {} {
-  set names [dict create]
-  set port [$::block findBTerm scan_en]
-  if {$port eq "NULL" || [$port getNet] eq "NULL"} {
-    return $names
-  }
-  set nets [list [$port getNet]]
-  while {[llength $nets] > 0} {
-    set nets [lassign $nets net]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [dict exists $names [$inst getName]]} continue
-      if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} continue
-      dict set names [$inst getName] 1
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend nets [$output getNet]
-        }
-      }
-    }
-  }
-  return $names
-}
-
-set scan_enable_cells [scan_enable_tree]
-
 proc sizeable {inst} {
-  if {[dict exists $::scan_enable_cells [$inst getName]]} {
-    return 0
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ([$net getSigType] eq "CLOCK" || [$net isDoNotTouch])} {
-      return 0
-    }
-  }
-  return [expr {[smaller_master [$inst getMaster]] ne "NULL"}]
+  return [expr {[resizable $inst] && [smaller_master [$inst getMaster]] ne "NULL"}]
 }
 
 proc load_slew_ok {inst} {
@@ -760,6 +859,8 @@ if {$sizing_saving < $sizing_min_saving * $vt_leakage} {
     progress $sizing_note
   }
 }
+
+set sized [array size presize]
 
 # CHANGES
 proc changes {} {
@@ -845,15 +946,41 @@ set unrouted 0
 set router_rewritten 0
 set router_moved 0
 set restore_mismatches 0
+set put_back 0
+set put_back_mismatches 0
 if {[dict size $reroute] > 0} {
   source flow/scripts/wires.tcl
   set antennas_before [check_antennas]
+
+  # The global router also takes the wires off nets that it was not asked
+  # to route. At the top, after sizing had been tried and undone, it left
+  # 462 other nets without wires beside the 10 of the larger cells, and the
+  # detailed router then routed them anew. Their wires are put back from
+  # records.
+  set grt_records [dict create]
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} continue
+    dict set grt_records [$net getName] [list [wire_steps $wire] [zlib crc32 [wire_raw $wire]]]
+  }
   dict for {name net} $reroute {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
+  dict for {name record} $grt_records {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} continue
+    lassign $record steps sum
+    set wire [odb::dbWire_create $net]
+    wire_write $wire $steps ROUTED
+    incr put_back
+    if {[zlib crc32 [wire_raw $wire]] != $sum} {
+      incr put_back_mismatches
+    }
+  }
+  progress "$put_back nets put back after global routing, $put_back_mismatches of them not exactly"
   set channel [open $build/6_eco_rules.txt w]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
@@ -1005,8 +1132,9 @@ set channel [open $build/reports/6_eco_nets.txt w]
 puts $channel [join [lsort [dict keys $reroute]] "\n"]
 close $channel
 
-# Without sizing this session holds the final wires, and with it the router's
-# sessions wrote them. A stage whose router failed writes its own, and fails.
+# Where no cell changed its size this session holds the final wires, and
+# otherwise the router's sessions wrote them. A stage whose router failed
+# writes its own, and fails.
 if {[dict size $reroute] == 0 || $router_failed} {
   write_db $build/6_eco.odb
 }
@@ -1073,10 +1201,10 @@ foreach {key title digits} {
 }
 lappend lines "" "standard cells: [dict get $after cells]"
 if {[info exists fixed]} {
-  lappend lines [format "setup fix: %d cells to a faster flavour, setup %.2f ps and hold %.2f ps after it" \
-    [llength $fix_swaps] [dict get $fixed setup] [dict get $fixed hold]]
-  foreach swap $fix_swaps {
-    lappend lines "  [join $swap { }]"
+  lappend lines [format "setup fix: %d cells to a faster flavour, %d to a larger drive, setup %.2f ps and hold %.2f ps after it" \
+    [llength $fix_swaps] [llength $fix_resized] [dict get $fixed setup] [dict get $fixed hold]]
+  foreach change [concat $fix_swaps $fix_resized] {
+    lappend lines "  [join $change { }]"
   }
 } else {
   lappend lines "setup fix: not needed"
@@ -1092,6 +1220,7 @@ if {$sizing_note ne ""} {
 }
 if {[dict size $reroute] > 0} {
   lappend lines "nets routed again: [dict size $reroute], $freed_count of them freed after the first pass" \
+    "nets put back after global routing: $put_back, not exactly: $put_back_mismatches" \
     "nets fixed for the router: $fixed_count, rewritten by it: $router_rewritten, moved by it: $router_moved,\
       not restored exactly: $restore_mismatches" \
     "nets left without wires: $unrouted" "router violations: $violations" \
@@ -1104,8 +1233,8 @@ if {[dict size $reroute] > 0} {
   lappend lines "nets routed again: none, so the router did not run"
 }
 if {$fallback} {
-  lappend lines "note: sizing was routed and dropped ($::env(ECO_FALLBACK)), so the stage ran again with\
-    the Vt swaps alone; reports/6_eco_sizing.txt holds the report of that attempt"
+  lappend lines "note: sizing was routed and dropped ($::env(ECO_FALLBACK)), so the stage ran again\
+    without it; reports/6_eco_sizing.txt holds the report of that attempt"
 }
 lappend lines "runtime: [expr {[clock seconds] - $started}] s"
 
@@ -1138,13 +1267,18 @@ if {$router_failed} {
 if {$unrouted > 0} {
   lappend failures "$unrouted nets left without wires"
 }
+if {$put_back_mismatches > 0} {
+  lappend failures "$put_back_mismatches nets not put back exactly after global routing"
+}
 if {$router_moved > 0 || $restore_mismatches > 0} {
   lappend failures "$router_moved fixed nets moved by the router, $restore_mismatches not restored exactly"
 }
 if {$antennas_after > $antennas_before} {
   lappend failures "antenna violations rose from $antennas_before to $antennas_after"
 }
-if {[dict get $after setup] < $setup_floor - 0.005} {
+if {[dict get $after setup] < 0.0} {
+  lappend failures [format "setup %.2f ps, below zero" [dict get $after setup]]
+} elseif {[dict get $after setup] < $setup_floor - 0.005} {
   lappend failures [format "setup %.2f ps, below %.2f ps before recovery" [dict get $after setup] $setup_floor]
 }
 if {[dict get $after hold] < $hold_floor - 0.005} {
@@ -1160,9 +1294,9 @@ lappend lines "" [expr {[llength $failures] == 0 ? "eco: PASS" : "eco: FAIL ([jo
 # FALLBACK
 # Where routed sizing fails the stage, or saves less leakage after routing
 # than it must to be kept, the stage runs again without sizing. The second
-# run keeps the Vt swaps on the routed block's own wires.
+# run keeps the setup fix and the Vt swaps.
 set fallback_reason ""
-if {[dict size $reroute] > 0 && !$fallback} {
+if {$sized > 0 && !$fallback} {
   set routed_saving [expr {$vt_leakage - [dict get $after leakage]}]
   if {[llength $failures] > 0} {
     set fallback_reason [join $failures "; "]
