@@ -480,6 +480,52 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0 (the router's count)
      - not kept
 
+   * - `2026-12-23-release-1.0-rebuilt-0f63f02`_
+     - hiz_tile
+     - 7_final, sign-off, SIGNOFF PASS, release bars, ``make signoff`` of 0f63f02 with the changed ECO stage; equal to the release
+     - 0 (worst +6.4)
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 1640 (67%)
+   * - `2026-12-23-release-1.0-rebuilt-0f63f02`_
+     - hiz
+     - 7_final, sign-off, SIGNOFF PASS, release bars, ``make signoff`` of 0f63f02 with the changed ECO stage; equal to the release
+     - 0 (worst +10.9)
+     - 0
+     - +1.5
+     - 0
+     - 0
+     - 48640 (55%)
+   * - `2026-12-23-eco-larger-drive-put-back`_
+     - hiz
+     - 6_eco, trial: larger drive alone in the setup fix, 6 cells; 462 nets unseen without wires after global routing, hold 0.26 ps below its floor, FAIL
+     - 0 (ECO report: +11.56 routed)
+     - 0
+     - +2.2 (ECO report, routed)
+     - n/a
+     - 0 (the router's count)
+     - not kept
+   * - `2026-12-23-eco-larger-drive-put-back`_
+     - hiz
+     - 6_eco, trial: larger drive alone, the global router's lost wires put back; routed clean, floors held without flavours, PASS
+     - 0 (ECO report: +10.26 routed)
+     - 0
+     - +2.5 (ECO report, routed)
+     - n/a
+     - 0 (the router's count)
+     - not kept
+   * - `2026-12-23-eco-larger-drive-put-back`_
+     - hiz_tile
+     - 6_eco, trial: sizing kept by force, 8 lost wires put back; routed clean, floors held by 13 faster flavours, PASS
+     - 0 (ECO report: +6.66)
+     - 0
+     - +8.7 (ECO report)
+     - n/a
+     - 0 (the router's count)
+     - not kept
+
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
 .. _2026-12-20-hiz_tile-first-route: 2026-12-20-hiz_tile-first-route.rst
@@ -502,3 +548,5 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-22-eco-full-reroute: 2026-12-22-eco-full-reroute.rst
 .. _2026-12-23-eco-changed-nets: 2026-12-23-eco-changed-nets.rst
 .. _2026-12-23-eco-fixed-wires: 2026-12-23-eco-fixed-wires.rst
+.. _2026-12-23-release-1.0-rebuilt-0f63f02: 2026-12-23-release-1.0-rebuilt-0f63f02.rst
+.. _2026-12-23-eco-larger-drive-put-back: 2026-12-23-eco-larger-drive-put-back.rst

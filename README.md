@@ -23,14 +23,16 @@ those of 145944d, passed every step again and gave every figure of the release r
 *Release 1.0 rebuilt on a new machine*). On the next new machine, `make signoff` of ad890f9, with
 the same build inputs and stopped and started again at 7a48381 as its run record says, once more
 passed every step with every figure of the release run (run record *Release 1.0 rebuilt again on
-a new machine*). Since then, the ECO stage has changed twice. 54ce443 routed every signal net
-again once a cell was resized, and c7e01cc and 9c58ec3 route the changed cells' nets alone and
-run the stage again without sizing where routed sizing fails. The stage now also fixes every
-other net for the router, runs each router pass in a session of its own and holds the floors
-after routing by flavours. At the release's thresholds no cell is resized, and each changed
-stage wrote the release's netlists and parasitics at both levels (run records *ECO stage: every
-signal net routed again after sizing*, *ECO stage: changed cells' nets alone, and a fallback to
-the Vt swaps* and *ECO stage: every other net fixed for the router*).
+a new machine*). Since then, the ECO stage has changed four times. 54ce443 routed every signal
+net again once a cell was resized, c7e01cc and 9c58ec3 route the changed cells' nets alone and run the stage again
+without sizing where routed sizing fails, bf22bee fixes every other net for the router, and
+32b97c3 adds a larger drive to the setup fix and puts back the wires that global routing takes
+off nets that the stage does not route again. At the release's thresholds no cell changes size
+and the router does not run. `make signoff` from a clean checkout of 0f63f02, which holds the
+first three changes, passed every step, and both levels came out with the release's netlists,
+DEF and parasitics (run record *Release 1.0 rebuilt with the changed ECO stage*). The stage of
+32b97c3 wrote the same files again from that build's routed databases (run record *ECO stage: a
+larger drive, and wires that global routing took off*).
 `signoff/pending` is empty.
 
 RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
@@ -56,18 +58,20 @@ What is closed:
   smaller delay cells, the setup repair's margin kept at each buffer's loads, and hold buffers
   that routing made late taken out before global route's setup repair: 2,456 hold buffers,
   against 5,881 in the third route (run record *hiz: hold buffers by class*).
-- The post-route ECO stage at both levels: a setup fix by faster flavours where the routed block
-  misses setup, then Vt and power recovery that keeps the cells on the paths into the tiles and
-  SRAMs at their routed flavour. Leakage at TT falls by 80% in the tile and 41% at the top (run
-  record *Vt and power recovery at both levels*). Where sizing is kept, the changed cells' nets
-  alone are routed again, with every other net fixed for the router and written back exactly,
-  each router pass in a session of its own, and fixed nets within 1 um of a violation freed for
-  the next pass. Paths that the new wires take below a floor get faster flavours, or slower ones
-  for hold. The tree's root nets lose their non-default rules for the router, and the scan enable
-  tree keeps its sizes, as the clock tree does. Where routed sizing fails the stage or saves too
-  little, the stage runs again with the Vt swaps alone. Forced on a copy of the routed tile,
-  sizing of 272 cells routed clean in two passes, moved no other net, and the database gave
-  SIGNOFF PASS (run record *ECO stage: every other net fixed for the router*).
+- The post-route ECO stage at both levels: a setup fix by faster flavours and then a larger
+  drive where the routed block misses setup, then Vt and power recovery that keeps the cells on
+  the paths into the tiles and SRAMs at their routed flavour. Leakage at TT falls by 80% in the
+  tile and 41% at the top (run record *Vt and power recovery at both levels*). Where a cell
+  changes size, its nets alone are routed again, with every other net fixed for the router and
+  written back exactly, each router pass in a session of its own, and fixed nets within 1 um of
+  a violation freed for the next pass. Wires that the global router takes off other nets are put
+  back before the detailed router runs. Paths that the new wires take below a floor get faster
+  flavours, or slower ones for hold. Where routed sizing fails the stage or saves too little,
+  the stage runs again without it. Forced on copies of the routed databases, sizing of 272 cells
+  in the tile and a larger drive on six cells at the top, which closed the top's -12.65 ps alone,
+  each routed clean and passed the stage, and the tile's database gave SIGNOFF PASS (run records
+  *ECO stage: every other net fixed for the router* and *ECO stage: a larger drive, and wires
+  that global routing took off*).
 - The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
 - The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
   and FF views as an integrator would read them.
@@ -76,18 +80,14 @@ What is open: nothing under the release bars. The limits of the command's figure
 locked figures that differ from the requirements are below the table. Two margins are thin. Hold
 at FF at the top is +1.5 ps at sign-off and +1.3 ps in flat timing over both levels. The top's
 routed setup depends on the ECO stage's setup fix, which took it from -12.65 ps to +9.91 ps on two
-endpoints by faster flavours alone. A build that misses on a path already at SLVT would need a
-larger drive or buffers, which the fix does not do. A larger-drive step closed the top's setup
-with seven cells in a trial, but was dropped while the stage still routed only the changed cells'
-nets, which left hundreds of router violations at both levels, and a buffer tried in the stage is
-timed without wires (run record *ECO stage: a larger drive in the setup fix, tried and not
-kept*). The larger drive has not been tried with the new routing. Sizing itself saves only 0.34% of the tile's leakage after
-the Vt swaps and 0.10% of the top's, and the flavours that hold the floors after routing cost
-more than that: the tile's forced trial leaked 3.932 uW against 3.881 uW with the Vt swaps
-alone. The build therefore keeps the Vt swaps alone at both levels. At the top, routed sizing
-left hold 0.37 ps below its floor on a path that the stage's hold fix could not change, so the
-stage ran again without it (run record *ECO stage: every other net fixed for the router*). No
-routed-sizing database of the top has been through sign-off since the full reroute of 425180d.
+endpoints by faster flavours. The larger drive has passed the stage in one trial at the top and
+has not been through sign-off, and the fix adds no buffer. Sizing itself saves only 0.34% of the
+tile's leakage after the Vt swaps and 0.10% of the top's, and the flavours that hold the floors
+after routing cost more than that: the tile's forced trial leaked 3.932 uW against 3.881 uW with
+the Vt swaps alone. The build therefore keeps the Vt swaps alone at both levels. The top's routed
+sizing fell 0.37 ps short of its hold floor in a trial whose router, as we found later, could
+also route nets that the global router had left without wires. It has not been tried again with
+those wires put back, and no routed-sizing database of the top has been through sign-off.
 
 Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
 lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
