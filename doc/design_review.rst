@@ -139,3 +139,63 @@ test or run that covers it.
      - Each tile copy is loaded with its own power from the workload run on its routed netlist,
        which sign-off applies to a hardened block by default.
      - Sign-off power and ir checks at the top, once the tile has a whole run.
+
+ECO 1: culling off
+------------------
+
+The change of ECO 1 was reviewed before its patch by passes that had only the requirements, the
+plan and the released documents and RTL, and that had no part in the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 38 30 18
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E-1
+     - serious
+     - A hit block with only tile 0 covered under CULL_OFF: a function that makes all 32 codes
+       ambiguous disagrees on every partly covered block with a force ahead of the result stage,
+       which leaves code 3 on tiles 1 to 7, and would send 28 untouched quads to per-pixel tests.
+     - Covered quads become ambiguous and uncovered quads keep code 3. The force sits ahead of
+       the uncovered select.
+     - Bench run ``cull_off``: partly covered blocks under CULL_OFF, every code checked against
+       the model.
+   * - E-2
+     - minor
+     - Counting rejects in results that leave, while the release counts them as results enter
+       the queue: with ``res_ready`` low and four queued blocks the two give 32 and 0, and queued
+       rejects would move the count while CULL_OFF applies.
+     - The released definition stays. The count stands still from four cycles after the apply
+       edge.
+     - Bench run ``cull_off``: CULL_COUNT read across a CULL_OFF write with ``res_ready`` held
+       low.
+   * - E-3
+     - serious
+     - A new core capture flop named apart from the released crossing patterns is timed as a
+       synchronous path from ``clk_apb`` and fails setup by the whole path delay, while the
+       frozen constraints can't change.
+     - CULL_OFF rides as bit 2 of the compare field of the request word and of the core's
+       pending and applied registers. The tiles keep two bits.
+     - Sign-off of ``hiz_eco1``: timing in both modes and the crossings check.
+   * - E-4
+     - minor
+     - Two new flops on chain 39 and one each on two core chains would flip those chains'
+       polarity, so the released chain report, the scan shift simulation and the tester's
+       patterns no longer match.
+     - Both ``clk_apb`` flops join chain 39 and both ``clk_core`` flops join one core chain. The
+       chain report, the hand-off chain list and the integration notes' scan table follow.
+     - Scan shift simulation of every chain on the ECO'd top (``make eco1-scan-shift``).
+   * - E-5
+     - serious
+     - Release 1.0 ignores COMPARE bits 31:2 on write. Software or a bench that writes them at
+       random, as the released bench's ``counters`` run writes 0xFFFFFFF6, now sets CULL_OFF:
+       read-back gives 6 instead of 2, every covered quad turns ambiguous, and CULL_COUNT stops.
+       No code is wrong, since ambiguous is safe, but culling is lost without notice.
+     - Bit 2 stays CULL_OFF as the plan fixes it. The interface note and the integration notes
+       say that software written for release 1.0 must write it as 0. The bench writes bit 2 on
+       purpose only and checks that bits 31:3 are still ignored.
+     - Bench runs ``counters``, ``compare``, ``config`` and ``core_reset`` of the patched bench.

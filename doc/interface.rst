@@ -78,7 +78,7 @@ Registers
 Offset    Name          Access  Fields                                                    Reset
 ========  ============  ======  ========================================================  ==========
 0x000     COMPARE       RW      1:0 compare function (0 LESS, 1 LEQUAL, 2 GREATER,        0
-                                3 GEQUAL)
+                                3 GEQUAL); 2 CULL_OFF, culling off
 0x004     CLEAR_DEPTH   RW      23:0 clear depth, unorm24                                 0xFFFFFF
 0x008     COMMAND       W       0 invalidate the plane cache                              0
 0x00C     STATUS        R       0 core in reset; 1 core waits for its configuration;      --
@@ -89,7 +89,8 @@ Offset    Name          Access  Fields                                          
 0x018     CULL_COUNT    R       31:0 reject codes in results                              0
 ========  ============  ======  ========================================================  ==========
 
-Unused bits read as 0 and are ignored on write. COMMAND reads as 0. An access to any other offset,
+Unused bits read as 0 and are ignored on write. COMPARE bit 2 came with ECO 1 and was an unused bit
+in release 1.0, so software written for release 1.0 must write it as 0. COMMAND reads as 0. An access to any other offset,
 and a write to STATUS or a counter, completes with ``apb_slverr`` high, read data 0 and no effect.
 
 A write to COMPARE or CLEAR_DEPTH updates the register at once and sends the whole configuration
@@ -134,6 +135,13 @@ Bit    Set
        bit 0, until the core has applied it and the walk has ended, after an APB reset
        until the defaults are applied, and while the walk after a core reset runs
 =====  ===============================================================================
+
+CULL_OFF is part of the configuration and travels and applies with the compare function. While it
+applies, every quad of a covered tile gets the ambiguous code and the quads of uncovered tiles keep
+the uncovered code. The cache, misses, fills, replays, result order, latency and the hit and miss
+counters are the same as with culling on. CULL_COUNT still counts reject codes as results enter the
+result queue, so it stands still from four core cycles after the edge at which CULL_OFF applies,
+and results that were queued before that edge keep their codes.
 
 Once STATUS reads 0 after a write, the change is in effect for every block accepted from then on.
 A change takes effect at one edge with no block in flight, so every block accepted before it sees

@@ -80,6 +80,19 @@ Code    Name         Meaning
 3       uncovered    the tile's bit in ``blk_mask`` is clear
 ======  ===========  ==========================================================
 
+Culling off
+-----------
+
+COMPARE bit 2, CULL_OFF, came with ECO 1. While it applies, every quad of a covered tile gets
+the ambiguous code, and the quads of uncovered tiles keep code 3. The tiles still classify every
+block as above, and the top forces their codes to ambiguous where they enter the result stage,
+ahead of the select of the uncovered code. The force therefore reaches the result queue and the
+cull counter alike, but not results already in the queue. CULL_OFF is part of the configuration.
+It travels with the compare function and applies at the same edge, with no block in flight, so a
+block's codes follow the configuration under which the block was accepted, also across a replay.
+Nothing else changes: the cache, tag checks, misses, fills, replays, result order, latency and the
+hit and miss counters behave as with culling on. The tiles keep their two-bit compare input.
+
 The result code word holds quad ``q`` of tile ``k`` in bits ``[2*(4*k+q) +: 2]``.
 
 Plane cache
@@ -279,7 +292,7 @@ Field          Bits   Meaning
 =============  =====  ========================================================================
 kind           3      configuration, invalidation or counter snapshot, one bit each
 select         2      the counter of a snapshot: 0 hit, 1 miss, 2 cull
-compare        2      COMPARE when the request is raised
+compare        3      COMPARE when the request is raised (bit 2 CULL_OFF, from ECO 1)
 clear depth    24     CLEAR_DEPTH when the request is raised
 =============  =====  ========================================================================
 
@@ -316,7 +329,8 @@ Invalidation clears the valid bit of every record in a 256-cycle walk of all ban
 applied while the walk runs starts it again at index 0.
 
 The hit and miss counters count tile lookups of covered tiles on a block's first pass. The cull
-counter counts reject codes in results that enter the result queue. They are 32-bit counters in the
+counter counts reject codes in results that enter the result queue, after the force of culling off,
+so it stands still from four cycles after the edge at which CULL_OFF applies. They are 32-bit counters in the
 core clock domain that wrap, and a core reset clears them. Each counter has four stages: a register
 of the events with reject codes already counted per tile, a carry-save sum over the tiles, an add
 into the counter's low byte, and the carry into its upper 24 bits. The low byte is shown a cycle
@@ -410,7 +424,7 @@ Signal (in ``u_apb``)      Direction    Synchronizer or register            Qual
 =========================  ===========  ==================================  ========================
 ``u_regs.request``         to core      ``u_core.u_request_sync``           --
 ``u_regs.request_*``       to core      ``u_core.taken_*``,                 clock gate
-(31 bits)                               ``u_core.pending_compare``,         ``u_capture_gate``,
+(32 bits)                               ``u_core.pending_compare``,         ``u_capture_gate``,
                                         ``u_core.pending_clear_depth``      opened by the
                                                                             synchronized request
 ``u_core.acknowledge``     to APB       ``u_regs.u_acknowledge_sync``       --

@@ -200,6 +200,51 @@ states of the RTL, and all passed.
        STATUS and the counters, and the ignored address bits 1:0.
      - none
 
+ECO 1 (culling off)
+~~~~~~~~~~~~~~~~~~~
+
+The patch in ``eco/`` changes the bench and the reference model with the RTL. Every tracked
+configuration carries CULL_OFF, and the model gives code 2 to every quad of a covered tile and
+code 3 to the rest while it applies. ``set_config`` now writes COMPARE bit 2 on purpose only,
+because release 1.0's random upper bits would turn culling off (review finding E-5). The
+``counters`` run writes 0xFFFFFFF6, expects read-back 6 and then counts with culling off, so
+CULL_COUNT must stand still while the hit and miss counts stay exact. Two runs are added, which
+makes twelve on the patched copy:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 62 24
+
+   * - Run
+     - What it covers
+     - Review findings
+   * - ``cull_off``
+     - CULL_OFF set and cleared four times in mid-traffic with misses and replays outstanding;
+       at each write a block that waits for its fills must leave under the setting of its
+       acceptance. Partly covered blocks under CULL_OFF (tile 0 alone, single tiles, random
+       masks), on hits and misses. With ``res_ready`` held low and the queue full, CULL_COUNT
+       read before and after a CULL_OFF write: the count must not move, and the queued results
+       keep their codes. Read-back of all eight values of bits 2:0 with bits 31:3 set.
+     - E-1, E-2, E-5
+   * - ``cull_off_reset``
+     - A core reset alone with CULL_OFF set and misses in flight, with a block offered and
+       COMPARE read in the first cycle after it; culling must stay off after the resend, also
+       after a one-cycle pulse. A CULL_OFF write left pending by held-back fills, dropped by a
+       core reset and brought back by the resend. An APB reset alone with CULL_OFF set: COMPARE
+       reads 0 in the first cycle after it, a block is offered in the first core cycle, and the
+       codes return to normal.
+     - none
+
+On a checkout with the patch applied, the twelve runs gave lines 429 of 429 and branches 149 of
+149, and mutants 30 of 30 and 20 of 20 in control logic (``signoff run signoff/hiz.toml --only
+design,bench,coverage,mutants``). None of the command's mutants fell in the new logic, so 19 bit
+mutants of COMPARE bit 2, its read-back, the core's pending and applied bit 2 and the force were
+also run by hand in a scratch copy: 17 fail the bench. The two left are the core's reset value of
+bit 2, stuck at 1 and without reset. No port can show them, because ``blk_ready`` stays low after
+a core reset until the resent configuration has been applied, as for bits 1:0 in release 1.0.
+The bench's window around a configuration write (above) also holds for CULL_OFF, so a design
+that applied it one block early or late inside that window would pass.
+
 The failures that the protocol models found with one rule removed (specification, section
 Protocol models) are cases in these runs.
 
