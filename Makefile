@@ -162,12 +162,11 @@ $(TILE)/5_2_drt.odb: $(TILE_STAMPS)/5_2_drt $(TILE)/5_1_grt.odb
 	$(call openroad_stage,hiz_tile,5_2_drt,flow/scripts/detailed_route.tcl,$(TILE_ROUTE_THREADS),$(TILE_LAYERS))
 
 # POST-ROUTE ECO
-# Vt and power recovery on the routed tile, with its report in
-# reports/6_eco.txt. The nets of resized cells are routed again, with every
-# other net fixed. Where that fails the stage or saves too little, the stage
-# runs again without sizing.
+# Setup fix and Vt recovery on the routed tile, with its report in
+# reports/6_eco.txt. Cells that the setup fix takes to a larger drive are
+# placed and their nets routed again, with every other net fixed.
 $(TILE_STAMPS)/6_eco: $(TILE_STAMPS)/5_2_drt FORCE
-	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TILE_SDC)
+	@$(STAMP) $@ $< -t "$(TILE_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_changes.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TILE_SDC)
 
 $(TILE)/6_eco.odb: $(TILE_STAMPS)/6_eco $(TILE)/5_2_drt.odb
 	$(call openroad_stage,hiz_tile,6_eco,flow/scripts/eco.tcl,,$(TILE_LAYERS) ROUTE_THREADS=$(TILE_ROUTE_THREADS))
@@ -441,18 +440,14 @@ $(TOP)/5_2_drt.odb: $(TOP_STAMPS)/5_2_drt $(TOP)/5_1_grt.odb
 
 # POST-ROUTE ECO
 # As for the tile. The top's leakage and power at TT need the tile's typical
-# view beside the SRAMs' own. Sizing is kept at the top only where it saves
-# 5% of the leakage left after the Vt swaps, because its detailed route of the
-# changed nets took about 28 minutes in trials, against about 12 for the rest
-# of the stage.
-TOP_ECO_SIZING_MIN_SAVING := 0.05
+# view beside the SRAMs' own.
 TOP_MACRO_LIBS_TT := $(TILE_VIEWS)/hiz_tile_tt.lib $(TOP_SRAM_LIBS)
 
 $(TOP_STAMPS)/6_eco: $(TOP_STAMPS)/5_2_drt $(TILE_VIEWS)/hiz_tile_tt.lib FORCE
-	@$(STAMP) $@ $< -t "$(TOP_LAYERS) $(TOP_ECO_SIZING_MIN_SAVING)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TOP_SDC) $(TILE_VIEWS)/hiz_tile_tt.lib
+	@$(STAMP) $@ $< -t "$(TOP_LAYERS)" $(SHARED_TCL) flow/scripts/eco.tcl flow/scripts/eco_changes.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl scripts/vt_report.tcl $(TOP_SDC) $(TILE_VIEWS)/hiz_tile_tt.lib
 
 $(TOP)/6_eco.odb: $(TOP_STAMPS)/6_eco $(TOP)/5_2_drt.odb
-	$(call top_stage,6_eco,flow/scripts/eco.tcl,,$(TOP_LAYERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) ECO_SIZING_MIN_SAVING=$(TOP_ECO_SIZING_MIN_SAVING) MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)")
+	$(call top_stage,6_eco,flow/scripts/eco.tcl,,$(TOP_LAYERS) ROUTE_THREADS=$(TOP_ROUTE_THREADS) MACRO_LIBS_TT="$(TOP_MACRO_LIBS_TT)")
 
 # FILL, NETLIST AND PARASITICS
 $(TOP_STAMPS)/7_final: $(TOP_STAMPS)/6_eco FORCE
@@ -514,13 +509,14 @@ top-signoff: $(TOP)/7_final.gds $(TILE)/views/hiz_tile_tt.lib
 	signoff run signoff/hiz.toml $(SIGNOFF_FLAGS)
 
 # WHOLE SIGN-OFF
-# Both levels are built to GDS and their views first, then each is signed
-# off, tile first, the project's own checks run on the routed netlists, and
-# the hand-off folder is written last. Each step runs even when an earlier one
-# fails, every failure is listed at the end, and the target fails if any step
-# did.
-SIGNOFF_STEPS := tile top tile-signoff top-signoff top-scan-shift top-scan-shift-broken \
-  check-four-state check-vt check-clocks check-flat-timing handoff
+# Both levels and ECO 1 on the top are built to GDS and their views first,
+# then each is signed off, tile first, the project's own checks run on the
+# routed netlists of the release's top and of the ECO'd top, and the hand-off
+# folder is written last, from the ECO'd top. Each step runs even when an
+# earlier one fails, every failure is listed at the end, and the target fails
+# if any step did.
+SIGNOFF_STEPS := tile top eco1 tile-signoff top-signoff eco1-signoff top-scan-shift top-scan-shift-broken \
+  check-four-state check-vt check-clocks check-flat-timing eco1-checks handoff
 
 .PHONY: signoff
 signoff:
@@ -562,11 +558,12 @@ clean-top:
 
 include mk/checks.mk
 include mk/scan_shift.mk
+include mk/eco1.mk
 include mk/handoff.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model function function-tile function-top evaluators-9 ci-function ci-top ci-checks
+.PHONY: model function function-tile function-top evaluators-9 ci-function ci-top ci-checks ci-eco1
 
 # The replay protocol's Murphi models run outside CI.
 model:
@@ -604,7 +601,7 @@ evaluators-9: $(TILE_E9)/synth_stat.txt
 # CONTINUOUS INTEGRATION
 # The top's early run reads its synthesized netlist, with the tile's committed
 # views standing in for the tile, so that CI needs no routed tile.
-ci: ci-function ci-top ci-checks
+ci: ci-function ci-top ci-checks ci-eco1
 
 ci-function: function
 
@@ -613,6 +610,10 @@ ci-top:
 	signoff run signoff/hiz.toml -D tile_views=views --early build/hiz_ci/1_synth.v
 
 ci-checks: check-four-state check-four-state-bad
+
+# ECO 1's bench on the patched copy
+ci-eco1: eco1-source
+	signoff run signoff/hiz_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_hiz_eco1
 
 # COMMITTED TILE VIEWS
 # The tile's abstract and timing views are kept under views/ for hand-off, and

@@ -3,9 +3,12 @@
 # ============================================================================
 
 HANDOFF := build/handoff
-HANDOFF_TOP_VIEWS ?= $(TOP)/views
+HANDOFF_TOP_VIEWS ?= $(ECO1)/views
 HANDOFF_TILE_VIEWS ?= $(TILE)/views
 HANDOFF_ECO_hiz ?= $(TOP)/reports/6_eco.txt
+HANDOFF_TOP_DB ?= $(ECO1)/7_final.odb
+HANDOFF_TOP_CHAINS ?= $(ECO1)/reports/scan_chains.txt
+HANDOFF_CONTENT ?= release 1.1: release 1.0 with ECO 1 (culling off, COMPARE bit 2) on the top
 HANDOFF_ECO_hiz_tile ?= $(TILE)/reports/6_eco.txt
 HANDOFF_CHECKS ?= $(CHECKS)/handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -43,7 +46,7 @@ HANDOFF_COPIES := \
 # HAND-OFF FOLDER
 # The flow's own rules bring every view up to date first. The folder is then
 # written afresh from them, so that nothing of an earlier hand-off is left.
-handoff: $(TOP_VIEW_FILES) $(TOP)/views/hiz_tt.lib $(TILE_VIEW_FILES) $(TILE)/7_final.odb
+handoff: $(ECO1_VIEW_FILES) $(TILE_VIEW_FILES) $(TILE)/7_final.odb
 	@$(MAKE) --no-print-directory handoff-files
 
 handoff-files:
@@ -51,7 +54,7 @@ handoff-files:
 	@mkdir -p $(HANDOFF)/hiz $(HANDOFF)/hiz_tile
 
 	@echo "handoff: Vt mix before and after recovery"
-	@$(MAKE) --no-print-directory check-vt VT_LOGS=$(HANDOFF)/vt
+	@$(MAKE) --no-print-directory check-vt VT_LOGS=$(HANDOFF)/vt VT_DB_hiz=$(HANDOFF_TOP_DB)
 	python3 scripts/handoff_vt.py $(HANDOFF)/vt_report.txt \
 	  --level hiz_tile $(HANDOFF)/vt/vt_hiz_tile.log $(HANDOFF_ECO_hiz_tile) \
 	  --level hiz $(HANDOFF)/vt/vt_hiz.log $(HANDOFF_ECO_hiz)
@@ -61,12 +64,13 @@ handoff-files:
 	  cp $${pair#*=} $(HANDOFF)/$${pair%%=*} || exit 1; \
 	done
 
-	python3 scripts/handoff_chains.py $(TOP)/reports/scan_chains.txt $(HANDOFF)/hiz/hiz.v \
+	python3 scripts/handoff_chains.py $(HANDOFF_TOP_CHAINS) $(HANDOFF)/hiz/hiz.v \
 	  $(TILE)/reports/scan_chains.txt $(HANDOFF)/hiz_tile/hiz_tile.v $(HANDOFF)/scan_chains.txt
 
 	@$(MAKE) --no-print-directory handoff-read
 
-	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --source ,$(HANDOFF_COPIES))
+	$(HANDOFF_PYTHON) scripts/handoff_manifest.py $(HANDOFF) $(addprefix --source ,$(HANDOFF_COPIES)) \
+	  --content "$(HANDOFF_CONTENT)"
 
 # READING THE VIEWS
 # The top's abstract and each of its three views are read in a fresh session

@@ -9,6 +9,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("folder")
 parser.add_argument("--source", action="append", default=[], metavar="FILE=SOURCE",
                     help="a file of the folder and the build file that it was copied from")
+parser.add_argument("--content", default="", help="what the hand-off holds, for its header")
 arguments = parser.parse_args()
 
 
@@ -76,6 +77,8 @@ for path in files:
 with open(os.path.join(arguments.folder, "MANIFEST"), "w") as out:
     out.write("# abutilon-hiz hand-off, written %s\n" % time.strftime("%Y-%m-%d %H:%M UTC", time.gmtime()))
     out.write("# commit %s, %s\n" % (commit, tree))
+    if arguments.content:
+        out.write("# %s\n" % arguments.content)
     out.write("# Check with: sha256sum -c MANIFEST\n")
     out.write("#\n")
     for note in notes:

@@ -8,7 +8,7 @@ if {![info exists ::env(MACRO_LIBS_$corner)]} {
   exit 1
 }
 
-read_db build/hiz/7_final.odb
+read_db build/$::env(LEVEL)/7_final.odb
 source flow/scripts/load.tcl
 
 # TIMING MODEL

@@ -1,4 +1,7 @@
 set ::env(FLOW_CORNERS) "SS FF TT"
+
+# ECO_BUILD points the stage at another folder, so that a trial can run on a
+# copy of a routed database and leave the build alone.
 set folder [expr {[info exists ::env(ECO_BUILD)] ? $::env(ECO_BUILD) : "build/$::env(LEVEL)"}]
 read_db $folder/5_2_drt.odb
 source flow/scripts/load.tcl
@@ -6,7 +9,6 @@ set build $folder
 set block [ord::get_db_block]
 set db [ord::get_db]
 set started [clock seconds]
-set stage_threads [ord::thread_count]
 set ::clock_tree_built 1
 read_sdc constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
@@ -34,9 +36,9 @@ proc read_extracted {database spef} {
 read_extracted $build/5_2_drt.odb $build/5_2_drt.spef
 
 # FUNCTION AND SHIFT
-# Where the flow's SDC leaves the scan enable free, setup is judged with it
-# held low, as in function, and hold with it free, so that the shift paths
-# count too.
+# FLOW_SCAN_ENABLE_FREE marks a level whose SDC leaves the scan enable free,
+# as the top's does. Setup is then judged with it held low, as in function,
+# and hold with it free, so that the shift paths count too.
 set scan_enable_free [info exists ::env(FLOW_SCAN_ENABLE_FREE)]
 
 proc scan_enable_low {low} {
@@ -310,16 +312,15 @@ foreach inst [$block getInsts] {
 }
 
 # UNDO
-# A change that slipped past its own check, or one that shortened a path
-# from outside it, is undone on every path that ends below its floor: a
-# smaller input load speeds up its driver, a slower driver of a side input
+# A swap that slipped past its own check, or one that shortened a path from
+# outside it, is undone on every path that ends below its floor: a changed
+# input load moves the delay of its driver, a slower driver of a side input
 # raises the slew along the path, and a register moves the clock of its
 # clock neighbours. The first round undoes the path's own cells, the next
 # two also the loads of its nets, the clock neighbours of its cells and the
 # fan-in of their other inputs, one level deep and then three. The fourth
-# round undoes every register of the step and the last the whole step. Once
-# the nets are routed again only the flavour is undone, which moves no wire.
-# Slack is compared at the report's resolution of 0.01 ps.
+# round undoes every swapped register and the last every swap. Slack is
+# compared at the report's resolution of 0.01 ps.
 array set original {}
 
 # A cell's output slew is the worst over all its inputs, so the drivers of a
@@ -366,30 +367,9 @@ proc changed_on_paths {path_ends depth} {
   return [dict keys $names]
 }
 
-proc undo {table names} {
-  upvar #0 $table targets
-  set count 0
-  foreach name $names {
-    if {![info exists targets($name)]} continue
-    set inst [$::block findInst $name]
-    set target $targets($name)
-    if {$target ne [[$inst getMaster] getName]} {
-      $inst swapMaster [$::db findMaster $target]
-      incr count
-    }
-    unset targets($name)
-    if {[info exists ::original($name)] && [[$inst getMaster] getName] eq $::original($name)} {
-      unset ::original($name)
-    }
-  }
-  return $count
-}
-
 # The paths are turned into cell names at once, because the next worst
 # slack invalidates them.
-proc restore_floors {step table} {
-  upvar #0 $table targets
-  set total 0
+proc restore_floors {} {
   foreach round {1 2 3 4 5} {
     set depth [lindex {0 1 3 3 3} [expr {$round - 1}]]
     set paths 0
@@ -413,19 +393,26 @@ proc restore_floors {step table} {
     }
     if {$round == 4} {
       set names {}
-      foreach name [array names targets] {
+      foreach name [array names ::original] {
         if {[[[$::block findInst $name] getMaster] isSequential]} {
           lappend names $name
         }
       }
     } elseif {$round == 5} {
-      set names [array names targets]
+      set names [array names ::original]
     }
-    set count [undo $table $names]
-    incr total $count
-    progress "$step: $paths paths below the floors, $count cells put back"
+    set count 0
+    foreach name $names {
+      if {![info exists ::original($name)]} continue
+      set inst [$::block findInst $name]
+      if {$::original($name) ne [[$inst getMaster] getName]} {
+        $inst swapMaster [$::db findMaster $::original($name)]
+        incr count
+      }
+      unset ::original($name)
+    }
+    progress "Vt recovery: $paths paths below the floors, $count cells put back"
   }
-  return $total
 }
 
 # SETUP FIX
@@ -682,10 +669,12 @@ proc larger_drives {step setup_target hold_target} {
   return $changes
 }
 
-# ECO_SETUP_FIX names the steps of the fix and ECO_SETUP_TARGET the slack
-# that it aims at, so that a trial can take a block that the flavours alone
-# would close through the larger drive.
+# ECO_SETUP_FIX=drive holds the flavours off, so that the larger drive and
+# the route of its nets can be tried on a block that flavours alone close.
 set fix_steps [expr {[info exists ::env(ECO_SETUP_FIX)] ? $::env(ECO_SETUP_FIX) : "flavour drive"}]
+
+# ECO_SETUP_TARGET aims the fix above zero, so that it can be tried on a
+# block that already meets setup, as the tile does.
 set setup_target [expr {[info exists ::env(ECO_SETUP_TARGET)] ? $::env(ECO_SETUP_TARGET) : 0.0}]
 set fix_swaps {}
 set fix_resized {}
@@ -730,137 +719,8 @@ foreach entry [lsort -real -decreasing -index 1 $order] {
   }
 }
 scan_enable_low 0
-restore_floors "Vt recovery" original
-set vt_leakage [cell_leakage]
-progress "Vt recovery: [array size original] cells, leakage [format %.3f $vt_leakage] uW"
-
-# SIZING
-# Then each cell with no pin on a clock or dont_touch net is tried one drive
-# smaller in its flavour, where the smaller cell fits in the larger one's
-# place. Within a flavour the smaller cell also leaks less. The nets of a
-# resized cell are routed again, so it keeps 10 ps above the setup floor for
-# the new wires, and the slew at its loads stays within three
-# quarters of the limit.
-set sizing_margin 10.0
-set slew_share 0.75
-set slew_limit [sta::max_slew_check_limit]
-
-# Sizing costs a detailed route of the changed cells' nets, whose new wires
-# also couple to the nets beside them, so it is kept only where it saves at
-# least this share of the leakage left after the Vt swaps.
-set sizing_min_saving [expr {[info exists ::env(ECO_SIZING_MIN_SAVING)] ? $::env(ECO_SIZING_MIN_SAVING) : 0.01}]
-
-set top_layer $::env(TOP_ROUTING_LAYER)
-set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
-set_global_routing_layer_adjustment M2-$top_layer 0.25
-global_route -start_incremental
-
-# Fractional drives (xp, x1p) stay out, as in the flow's dont_use list.
-proc smaller_master {master} {
-  set name [$master getName]
-  if {[info exists ::smaller($name)]} {
-    return $::smaller($name)
-  }
-  set best NULL
-  if {[regexp {^([A-Z0-9]+)x[0-9]+f?(_ASAP7_75t_(SL|L|R))$} $name -> family suffix]} {
-    set pins [lsort [lmap mterm [$master getMTerms] {$mterm getName}]]
-    set area [expr {[$master getWidth] * [$master getHeight]}]
-    set best_area 0
-    foreach lib [$::db getLibs] {
-      foreach other [$lib getMasters] {
-        if {![regexp "^${family}x\[0-9\]+f?${suffix}\$" [$other getName]]} continue
-        set other_area [expr {[$other getWidth] * [$other getHeight]}]
-        if {$other_area >= $area || $other_area <= $best_area || [$other getWidth] > [$master getWidth]} continue
-        if {[lsort [lmap mterm [$other getMTerms] {$mterm getName}]] ne $pins} continue
-        set best $other
-        set best_area $other_area
-      }
-    }
-  }
-  set ::smaller($name) $best
-  return $best
-}
-
-proc sizeable {inst} {
-  return [expr {[resizable $inst] && [smaller_master [$inst getMaster]] ne "NULL"}]
-}
-
-proc load_slew_ok {inst} {
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-    foreach load [[$iterm getNet] getITerms] {
-      if {[get_property [sta::find_pin [$load getName]] slew_max] > $::slew_share * $::slew_limit} {
-        return 0
-      }
-    }
-  }
-  return 1
-}
-
-# A resized cell's nets are routed again, which moves the delay to every
-# pin on them, so every pin on those nets keeps the margin.
-proc net_pins {inst} {
-  set pins [timed_pins $inst]
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {CLOCK POWER GROUND}} continue
-    foreach other [$net getITerms] {
-      lappend pins [sta::find_pin [$other getName]]
-    }
-    foreach bterm [$net getBTerms] {
-      lappend pins [sta::find_pin [$bterm getName]]
-    }
-  }
-  return $pins
-}
-
-# The stage's second run, after routed sizing was dropped, leaves it out.
-set fallback [info exists ::env(ECO_FALLBACK)]
-scan_enable_low 1
-set order {}
-foreach inst [expr {$fallback ? {} : $candidates}] {
-  if {[sizeable $inst]} {
-    lappend order [list $inst [cell_slack [net_pins $inst]]]
-  }
-}
-array set presize {}
-foreach entry [lsort -real -decreasing -index 1 $order] {
-  lassign $entry inst slack
-  if {$slack < $setup_floor + $sizing_margin} continue
-  set master [$inst getMaster]
-  $inst swapMaster [smaller_master $master]
-  if {[cell_slack [net_pins $inst]] >= $setup_floor + $sizing_margin && [load_slew_ok $inst]} {
-    if {![info exists original([$inst getName])]} {
-      set original([$inst getName]) [$master getName]
-    }
-    set presize([$inst getName]) [$master getName]
-  } else {
-    $inst swapMaster $master
-  }
-}
-scan_enable_low 0
-restore_floors "sizing" presize
-
-# Sizing must leave no new slew or capacitance violation. Fanout does not
-# change.
-sta::arrivals_invalid
-if {[sta::max_slew_violation_count] > [dict get $before slew_violations]
-    || [sta::max_capacitance_violation_count] > [dict get $before capacitance_violations]} {
-  progress "sizing: new slew or capacitance violations, [undo presize [array names presize]] cells put back"
-}
-
-set sizing_saving [expr {$vt_leakage - [cell_leakage]}]
-set sizing_note ""
-if {$sizing_saving < $sizing_min_saving * $vt_leakage} {
-  set count [undo presize [array names presize]]
-  if {$count > 0} {
-    set sizing_note [format "sizing of %d cells would save %.3f uW (%.2f%%), less than %.0f%%, and was undone" \
-      $count $sizing_saving [expr {100.0 * $sizing_saving / $vt_leakage}] [expr {100.0 * $sizing_min_saving}]]
-    progress $sizing_note
-  }
-}
-
-set sized [array size presize]
+restore_floors
+progress "Vt recovery: [array size original] cells, leakage [format %.3f [cell_leakage]] uW"
 
 # CHANGES
 proc changes {} {
@@ -892,242 +752,18 @@ foreach name [concat $resized $added] {
   dict set moving $name 1
 }
 
-# PLACEMENT
-# Every cell that kept its size is locked, so that only resized and new
-# cells can move.
-set reroute [dict create]
-if {[dict size $moving] > 0} {
-  set locked {}
-  foreach inst [$block getInsts] {
-    if {![dict exists $moving [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+# PLACEMENT AND ROUTE
+# TOP_ROUTING_LAYER is the level's highest signal layer, M6 in the tile and M7
+# at the top, and the global router keeps the changed nets below it.
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
 
-  foreach name [dict keys $moving] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-        dict set reroute [$net getName] $net
-      }
-    }
-  }
-}
-
-# ROUTE
-# The nets of resized and new cells lose their wires and the global router
-# routes them around all others. Every other net is fixed for the detailed
-# router, which then routes the changed nets alone and moves no other wire.
-# Left free, it rewrote about 1,600 nets near those that it was given on the
-# tile, clock nets among them. The fixed nets are written back as routed
-# from the same records, which the stage checks by checksum.
-#
-# The tree's root nets carry non-default rules at double spacing. Read back
-# from the database, the stubs where those nets reach their pins on M1 and
-# M2 break that spacing against the rails, so the router started every ECO
-# on the tile with 59 violations of its own, could not mend them on wires it
-# keeps, and stopped at an untouched flop's pin (DRT-1231). The rules are
-# therefore taken off for the router and put back after it. Sign-off's rule
-# deck holds the real spacing, which those stubs meet, and new wires beside
-# the root nets are routed at the default spacing.
-set violations 0
-set router_failed 0
-set antennas_before 0
-set antennas_after 0
-set fixed_count 0
-set freed_count 0
-set unrouted 0
-set router_rewritten 0
-set router_moved 0
-set restore_mismatches 0
-set put_back 0
-set put_back_mismatches 0
-if {[dict size $reroute] > 0} {
-  source flow/scripts/wires.tcl
-  set antennas_before [check_antennas]
-
-  # The global router also takes the wires off nets that it was not asked
-  # to route. At the top, after sizing had been tried and undone, it left
-  # 462 other nets without wires beside the 10 of the larger cells, and the
-  # detailed router then routed them anew. Their wires are put back from
-  # records.
-  set grt_records [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL" || [dict exists $reroute [$net getName]]} continue
-    dict set grt_records [$net getName] [list [wire_steps $wire] [zlib crc32 [wire_raw $wire]]]
-  }
-  dict for {name net} $reroute {
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental -congestion_report_file $build/reports/6_eco_congestion.rpt
-  dict for {name record} $grt_records {
-    set net [$block findNet $name]
-    if {[$net getWire] ne "NULL"} continue
-    lassign $record steps sum
-    set wire [odb::dbWire_create $net]
-    wire_write $wire $steps ROUTED
-    incr put_back
-    if {[zlib crc32 [wire_raw $wire]] != $sum} {
-      incr put_back_mismatches
-    }
-  }
-  progress "$put_back nets put back after global routing, $put_back_mismatches of them not exactly"
-  set channel [open $build/6_eco_rules.txt w]
-  foreach net [$block getNets] {
-    if {[$net getNonDefaultRule] ne "NULL"} {
-      puts $channel [list [$net getName] [[$net getNonDefaultRule] getName]]
-      $net setNonDefaultRule NULL
-    }
-  }
-  close $channel
-
-  # fixed nets
-  set kept [dict create]
-  set kept_box [dict create]
-  set kept_sums [dict create]
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set name [$net getName]
-    set steps [wire_steps $wire]
-    dict set kept $name $steps
-    dict set kept_box $name [wire_box $steps]
-    set routed_sum [zlib crc32 [wire_raw $wire]]
-    wire_write $wire $steps FIXED
-    dict set kept_sums $name [list [zlib crc32 [wire_raw $wire]] $routed_sum]
-  }
-  set fixed_count [dict size $kept]
-  progress "$fixed_count nets fixed for the router"
-  write_db $build/6_eco_route.odb
-
-  # Where the router can't clear a violation among fixed wires, or stops at a
-  # pin that it finds no access point for (DRT-1231, seen twice at the top),
-  # the fixed nets named in it or with a wire within 1 um of it lose their
-  # wires too, and the router runs again from their guides. A pass ends after
-  # ten iterations, because the router otherwise works on to its limit of 64
-  # on a violation that no free wire can clear.
-  set route_threads [expr {[info exists ::env(ROUTE_THREADS)] ? $::env(ROUTE_THREADS) : $stage_threads}]
-  set unit [$block getDbUnitsPerMicron]
-  set margin [expr {round(1.0 * $unit)}]
-  set freed {}
-  foreach pass {1 2 3} {
-    set channel [open $build/6_eco_freed.txt w]
-    puts $channel [join $freed "\n"]
-    close $channel
-    set ::env(ECO_ROUTE_STEP) route
-    set ::env(ECO_ROUTE_DB) $build/6_eco_route.odb
-    set ::env(ECO_ROUTE_FREED) $build/6_eco_freed.txt
-    set ::env(ECO_ROUTE_REPORT) $build/reports/6_eco_violations.rpt
-    file delete $build/reports/6_eco_violations.rpt
-    if {[catch {exec openroad -exit -no_init -threads $route_threads flow/scripts/eco_route.tcl 2>@1} router_log]} {
-      set router_failed 1
-      set router_error "router session failed"
-      break
-    }
-    puts $router_log
-    set freed {}
-    if {[regexp {eco_route: stopped \((.*)\)} $router_log -> router_error]} {
-      set router_failed 1
-      foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $router_log] {
-        set split [string last / $pin]
-        set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-        if {$inst eq "NULL"} continue
-        set iterm [$inst findITerm [string range $pin [expr {$split + 1}] end]]
-        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [dict exists $kept [[$iterm getNet] getName]]} {
-          lappend freed [[$iterm getNet] getName]
-        }
-      }
-    } elseif {[regexp {eco_route: (\d+) violations} $router_log -> violations]
-              && [regexp {eco_route: rewritten (\d+) moved (\d+)} $router_log -> rewritten moved]} {
-      set router_failed 0
-      incr router_rewritten $rewritten
-      incr router_moved $moved
-      if {$violations == 0} break
-      set channel [open $build/reports/6_eco_violations.rpt]
-      set text [read $channel]
-      close $channel
-      foreach {match name} [regexp -all -inline {net:(\S+)} $text] {
-        if {[dict exists $kept $name]} {
-          lappend freed $name
-        }
-      }
-      set box_pattern {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)}
-      foreach {match x1 y1 x2 y2} [regexp -all -inline $box_pattern $text] {
-        set left [expr {round($x1 * $unit) - $margin}]
-        set bottom [expr {round($y1 * $unit) - $margin}]
-        set right [expr {round($x2 * $unit) + $margin}]
-        set top [expr {round($y2 * $unit) + $margin}]
-        dict for {name box} $kept_box {
-          if {$box eq ""} continue
-          lassign $box box_left box_bottom box_right box_top
-          if {$box_left > $right || $box_right < $left || $box_bottom > $top || $box_top < $bottom} continue
-          if {[wire_in_box [dict get $kept $name] [list $left $bottom $right $top]]} {
-            lappend freed $name
-          }
-        }
-      }
-    } else {
-      set router_failed 1
-      set router_error "no result from the router session"
-      break
-    }
-    set freed [lsort -unique $freed]
-    foreach name $freed {
-      dict set reroute $name [$block findNet $name]
-      foreach table {kept kept_box kept_sums} {
-        dict unset $table $name
-      }
-    }
-    incr freed_count [llength $freed]
-    set outcome [expr {$router_failed ? "stopped ($router_error)" : "$violations violations"}]
-    progress "router pass $pass: $outcome, [llength $freed] fixed nets lose their wires"
-    if {[llength $freed] == 0} break
-  }
-
-  # fixed nets back to routed
-  if {!$router_failed} {
-    set ::env(ECO_ROUTE_STEP) restore
-    set ::env(ECO_ROUTE_CHECKSUMS) $build/6_eco_checksums.txt
-    set ::env(ECO_ROUTE_RULES) $build/6_eco_rules.txt
-    set ::env(ECO_ROUTE_ANTENNAS) $build/reports/6_eco_antennas.rpt
-    set ::env(ECO_ROUTE_OUT) $build/6_eco.odb
-    if {[catch {exec openroad -exit -no_init -threads $stage_threads flow/scripts/eco_route.tcl 2>@1} restore_log]
-        || ![regexp {eco_route: unrouted (\d+)} $restore_log -> unrouted]
-        || ![regexp {eco_route: antennas (\d+)} $restore_log -> antennas_after]} {
-      set router_failed 1
-      set router_error "the fixed nets were not put back ($restore_log)"
-    } else {
-      set channel [open $build/6_eco_checksums.txt]
-      set restored [dict create]
-      foreach line [split [string trim [read $channel]] "\n"] {
-        lassign $line name fixed_sum routed_sum
-        dict set restored $name [list $fixed_sum $routed_sum]
-      }
-      close $channel
-      dict for {name sums} $kept_sums {
-        if {![dict exists $restored $name] || [dict get $restored $name] ne $sums} {
-          incr restore_mismatches
-        }
-      }
-      foreach name [dict keys $restored] {
-        if {![dict exists $kept_sums $name]} {
-          incr restore_mismatches
-        }
-      }
-    }
-  }
-  progress "routed [dict size $reroute] nets, $violations violations, $unrouted without wires,\
-    $router_moved fixed nets moved, $restore_mismatches not restored"
-}
+set stage_threads [ord::thread_count]
+source flow/scripts/eco_changes.tcl
+set reroute [place_changed $moving]
+route_changed 6_eco $build/6_eco.odb
 set channel [open $build/reports/6_eco_nets.txt w]
 puts $channel [join [lsort [dict keys $reroute]] "\n"]
 close $channel
@@ -1215,9 +851,6 @@ dict for {pair count} $vt_swaps {
   incr swap_total $count
 }
 lappend lines "Vt swapped in all: $swap_total" "resized: [llength $resized]" "added: [llength $added]"
-if {$sizing_note ne ""} {
-  lappend lines "note: $sizing_note"
-}
 if {[dict size $reroute] > 0} {
   lappend lines "nets routed again: [dict size $reroute], $freed_count of them freed after the first pass" \
     "nets put back after global routing: $put_back, not exactly: $put_back_mismatches" \
@@ -1231,10 +864,6 @@ if {[dict size $reroute] > 0} {
   }
 } else {
   lappend lines "nets routed again: none, so the router did not run"
-}
-if {$fallback} {
-  lappend lines "note: sizing was routed and dropped ($::env(ECO_FALLBACK)), so the stage ran again\
-    without it; reports/6_eco_sizing.txt holds the report of that attempt"
 }
 lappend lines "runtime: [expr {[clock seconds] - $started}] s"
 
@@ -1291,34 +920,11 @@ foreach key {slew_violations capacitance_violations} {
 }
 lappend lines "" [expr {[llength $failures] == 0 ? "eco: PASS" : "eco: FAIL ([join $failures {; }])"}]
 
-# FALLBACK
-# Where routed sizing fails the stage, or saves less leakage after routing
-# than it must to be kept, the stage runs again without sizing. The second
-# run keeps the setup fix and the Vt swaps.
-set fallback_reason ""
-if {$sized > 0 && !$fallback} {
-  set routed_saving [expr {$vt_leakage - [dict get $after leakage]}]
-  if {[llength $failures] > 0} {
-    set fallback_reason [join $failures "; "]
-  } elseif {$routed_saving < $sizing_min_saving * $vt_leakage} {
-    set fallback_reason [format "after routing it saves %.3f uW, less than %.0f%% of %.3f uW" \
-      $routed_saving [expr {100.0 * $sizing_min_saving}] $vt_leakage]
-  }
-}
-
-set report [expr {$fallback_reason eq "" ? "6_eco.txt" : "6_eco_sizing.txt"}]
-set channel [open $build/reports/$report w]
+# WRITE
+set channel [open $build/reports/6_eco.txt w]
 puts $channel [join $lines "\n"]
 close $channel
 puts [join $lines "\n"]
-if {$fallback_reason ne ""} {
-  progress "sizing dropped ($fallback_reason), the stage runs again without it"
-  set ::env(ECO_FALLBACK) $fallback_reason
-  if {[catch {exec openroad -exit -no_init -threads $stage_threads [info script] >@ stdout 2>@ stderr}]} {
-    exit 1
-  }
-  exit 0
-}
 if {[llength $failures] > 0} {
   exit 1
 }

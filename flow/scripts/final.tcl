@@ -36,7 +36,8 @@ write_spef $build/7_final.spef
 
 # TIMING
 set ::clock_tree_built 1
-read_sdc constraints/${level}_func.sdc
+# An ECO level is timed with the constraints of the level that it changes.
+read_sdc constraints/[expr {[info exists ::env(FLOW_SDC_LEVEL)] ? $::env(FLOW_SDC_LEVEL) : $level}]_func.sdc
 foreach corner {SS FF} {
   read_spef -corner $corner $build/7_final.spef
 }

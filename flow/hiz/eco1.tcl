@@ -1,0 +1,649 @@
+set ::env(FLOW_CORNERS) "SS FF TT"
+read_db build/hiz/6_eco.odb
+source flow/scripts/load.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set started [clock seconds]
+set stage_threads [ord::thread_count]
+set ::clock_tree_built 1
+read_sdc constraints/hiz_func.sdc
+set_propagated_clock [all_clocks]
+file mkdir $build/reports
+
+proc progress {text} {
+  puts "eco1: $text, [expr {[clock seconds] - $::started}] s"
+}
+
+# Escaped names in the database carry a backslash before each bracket.
+proc plain {name} {
+  string map {\\[ [ \\] ]} $name
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$::block findNet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$net eq "NULL"} {
+    set bterm [$::block findBTerm $name]
+    if {$bterm ne "NULL"} {
+      set net [$bterm getNet]
+    }
+  }
+  if {$net eq "NULL"} {
+    error "eco1: no net $name in the start database"
+  }
+  return $net
+}
+
+# A new register is named as the start database names its siblings.
+set escaped_names 0
+foreach inst [$block getInsts] {
+  if {[string first "\\\[" [$inst getName]] >= 0} {
+    set escaped_names 1
+    break
+  }
+}
+proc db_name {name} {
+  expr {$::escaped_names ? [string map {[ \\[ ] \\]} $name] : $name}
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst [string map {[ \\[ ] \\]} $name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco1: no cell $name in the start database"
+  }
+  return $inst
+}
+
+# FIGURES
+# Setup in function with the scan enable held low at SS, hold with it free at
+# FF, so that the shift paths count too. Every worst slack is read after all
+# arrivals are invalidated, as in the post-route ECO stage.
+set standard_types {CORE CORE_TIEHIGH CORE_TIELOW}
+set typical [sta::find_scene TT]
+
+proc figures {} {
+  set_case_analysis 0 [get_ports scan_en]
+  sta::arrivals_invalid
+  set setup [worst_slack -max -corner SS]
+  unset_case_analysis [get_ports scan_en]
+  sta::arrivals_invalid
+  set hold [worst_slack -min -corner FF]
+  set cells 0
+  set leakage 0.0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getType] in $::standard_types} {
+      incr cells
+      set power [sta::instance_power [sta::find_instance [$inst getName]] $::typical]
+      set leakage [expr {$leakage + [lindex $power 2]}]
+    }
+  }
+  return [dict create setup [format %.2f $setup] hold [format %.2f $hold] cells $cells \
+    leakage_uw [format %.3f [expr {$leakage * 1e6}]] \
+    slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]]
+}
+
+proc read_extracted {database spef} {
+  file delete $spef
+  exec openroad -exit -no_init -threads 1 << [join [list \
+    "read_db $database" \
+    "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
+    "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
+  foreach corner {SS FF TT} {
+    read_spef -corner $corner $spef
+  }
+}
+
+foreach corner {SS FF TT} {
+  read_spef -corner $corner build/hiz/6_eco.spef
+}
+set before [figures]
+progress "start $before"
+
+# INCREMENTAL GLOBAL ROUTE
+# Started before any change, so that the router sees every change that follows.
+set top_layer $::env(TOP_ROUTING_LAYER)
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+global_route -start_incremental
+
+# LOGIC PATCH
+# scripts/eco_patch.py compares the release's synthesized netlist with the
+# patched one and lists the cells to add and the nets and pins to connect.
+set channel [open $build/start_nets.txt w]
+foreach net [$block getNets] {
+  puts $channel [plain [$net getName]]
+}
+close $channel
+set platform_lef $platform/lef
+set liberty $platform/lib/NLDM
+exec python3 scripts/eco_patch.py build/hiz/1_synth.v $build/1_synth.v $build/start_nets.txt $build/patch.txt \
+  --lef $platform_lef/asap7sc7p5t_28_R_1x_220121a.lef $platform_lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_lef/asap7sc7p5t_28_SL_1x_220121a.lef {*}$::env(MACRO_LEFS) \
+  --liberty $liberty/asap7sc7p5t_AO_RVT_TT_nldm_211120.lib.gz $liberty/asap7sc7p5t_OA_RVT_TT_nldm_211120.lib.gz \
+    $liberty/asap7sc7p5t_INVBUF_RVT_TT_nldm_220122.lib.gz $liberty/asap7sc7p5t_SIMPLE_RVT_TT_nldm_211120.lib.gz \
+  >@ stdout 2>@ stderr
+
+set start_cells [dict create]
+foreach inst [$block getInsts] {
+  dict set start_cells [$inst getName] [[$inst getMaster] getName]
+}
+
+# New cells start at RVT, the slowest flavour, and new registers are scan
+# flops as in the flow's scan replacement.
+proc slowest {master} {
+  if {[regexp {^DFFHQNx(\d)_ASAP7_75t_\w+$} $master -> drive]} {
+    return SDFHx${drive}_ASAP7_75t_R
+  }
+  regsub {_ASAP7_75t_(SL|L|R)$} $master {_ASAP7_75t_R}
+}
+
+set new_nets [dict create]
+proc new_net {name} {
+  global new_nets block
+  if {![dict exists $new_nets $name]} {
+    dict set new_nets $name [odb::dbNet_create $block $name]
+  }
+  return [dict get $new_nets $name]
+}
+
+# A net whose only load is a buffer carries its signal on through it, so a
+# new load joins after the buffer and the buffer keeps driving the old wire.
+proc through_buffers {net} {
+  while 1 {
+    if {[llength [$net getBTerms]] > 0} break
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+set ties 0
+proc source_net {kind args} {
+  global block db ties
+  switch $kind {
+    net {
+      return [through_buffers [find_net [lindex $args 0]]]
+    }
+    pin {
+      lassign $args name pin
+      set iterm [[find_inst $name] findITerm $pin]
+      if {[$iterm getNet] eq "NULL"} {
+        $iterm connect [odb::dbNet_create $block "eco1_[plain $name]_$pin"]
+      }
+      return [through_buffers [$iterm getNet]]
+    }
+    new {
+      return [new_net [lindex $args 0]]
+    }
+    constant {
+      set tie [odb::dbInst_create $block [$db findMaster [lindex $args 0]x1_ASAP7_75t_R] eco1_tie_[incr ties]]
+      set net [odb::dbNet_create $block eco1_tie_${ties}_net]
+      [$tie findITerm [expr {[lindex $args 0] eq "TIEHI" ? "H" : "L"}]] connect $net
+      return $net
+    }
+    clock_of {
+      return [[[find_inst [lindex $args 0]] findITerm CLK] getNet]
+    }
+  }
+  error "eco1: unknown source $kind"
+}
+
+set patch [open $build/patch.txt]
+set lines [split [string trim [read $patch]] "\n"]
+close $patch
+
+set touched [dict create]
+set redriven_nets [dict create]
+set removal_candidates {}
+set removed {}
+set added_registers {}
+set scan_siblings [dict create]
+foreach line $lines {
+  set fields [lassign $line action]
+  switch $action {
+    redrive {
+      # Buffers that repair put between the named net and its driver stay, and
+      # the net ahead of them is driven instead, so its loads keep their drive.
+      set net [find_net [lindex $fields 0]]
+      while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} break
+        set net [[[$driver getInst] findITerm A] getNet]
+      }
+      dict set redriven_nets [lindex $fields 0] $net
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          lappend removal_candidates [[$iterm getInst] getName]
+          $iterm disconnect
+        }
+      }
+      dict set touched [$net getName] 1
+    }
+    register {
+      lassign $fields name master
+      odb::dbInst_create $block [$db findMaster [slowest $master]] [db_name $name]
+      lappend added_registers [db_name $name]
+    }
+    cell {
+      lassign $fields name master
+      odb::dbInst_create $block [$db findMaster [slowest $master]] $name
+    }
+    output {
+      lassign $fields name pin net_name
+      if {[dict exists $redriven_nets $net_name]} {
+        set net [dict get $redriven_nets $net_name]
+      } else {
+        set net [new_net $net_name]
+      }
+      [[find_inst $name] findITerm $pin] connect $net
+    }
+    input {
+      set kinds [lassign $fields name pin kind]
+      set net [source_net $kind {*}$kinds]
+      [[find_inst $name] findITerm $pin] connect $net
+      if {$kind eq "clock_of"} {
+        dict set scan_siblings [db_name $name] [lindex $kinds 0]
+      }
+    }
+    connect {
+      set kinds [lassign $fields name pin kind]
+      set iterm [[find_inst $name] findITerm $pin]
+      set old [$iterm getNet]
+      $iterm disconnect
+      dict set touched [$old getName] 1
+      foreach other [$old getITerms] {
+        if {[$other isOutputSignal]} {
+          lappend removal_candidates [[$other getInst] getName]
+        }
+      }
+      $iterm connect [source_net $kind {*}$kinds]
+    }
+  }
+}
+
+# SCAN ENABLE
+foreach name $added_registers {
+  set sibling [find_inst [dict get $scan_siblings $name]]
+  [[$block findInst $name] findITerm SE] connect [[$sibling findITerm SE] getNet]
+}
+
+# SWEEP
+# A cell whose outputs reach nothing goes, and so, in turn, may its drivers.
+# Registers, clock gates, macros and physical cells stay.
+proc removable {inst} {
+  set master [$inst getMaster]
+  if {[$master getType] ni $::standard_types || [$master isSequential]} {
+    return 0
+  }
+  if {[regexp {^(ICG|TAP)} [$master getName]]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set removed {}
+while {[llength $removal_candidates] > 0} {
+  set inst [$block findInst [lindex $removal_candidates 0]]
+  set removal_candidates [lrange $removal_candidates 1 end]
+  if {$inst eq "NULL" || ![removable $inst]} continue
+  set inputs [dict create]
+  set outputs [dict create]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    if {[$iterm isOutputSignal]} {
+      dict set outputs [$net getName] 1
+    } else {
+      dict set inputs [$net getName] 1
+    }
+  }
+  lappend removed [$inst getName]
+  odb::dbInst_destroy $inst
+  foreach name [dict keys $outputs] {
+    dict unset touched $name
+    odb::dbNet_destroy [$block findNet $name]
+  }
+  foreach name [dict keys $inputs] {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] == 0} {
+      dict unset touched $name
+      odb::dbNet_destroy $net
+      continue
+    }
+    dict set touched $name 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend removal_candidates [[$iterm getInst] getName]
+      }
+    }
+  }
+}
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+progress "patch: [llength $added] cells added, [llength $removed] removed, [dict size $touched] start nets touched"
+
+# PLACEMENT
+# Each new cell starts at the centre of the placed cells that it connects,
+# and the legalizer then finds it a free site with every start cell locked.
+proc centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set placed_new [dict create]
+foreach pass {1 2 3 4} {
+  foreach name $added {
+    if {[dict exists $placed_new $name]} continue
+    set inst [$block findInst $name]
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst} continue
+        if {[dict exists $start_cells [$neighbour getName]] || [dict exists $placed_new [$neighbour getName]]} {
+          lassign [centre $neighbour] x y
+          lappend xs $x
+          lappend ys $y
+        }
+      }
+    }
+    if {[llength $xs] == 0} continue
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    dict set placed_new $name 1
+  }
+}
+foreach name $added {
+  if {![dict exists $placed_new $name]} {
+    error "eco1: $name connects to no placed cell"
+  }
+}
+
+source flow/scripts/eco_changes.tcl
+set moving [dict create]
+foreach name $added {
+  dict set moving $name 1
+}
+set reroute [place_changed $moving]
+foreach name [dict keys $touched] {
+  dict set reroute $name [$block findNet $name]
+}
+
+# SCAN CHAINS
+# Each new register joins the chain right after its sibling on the same
+# clock, so the two clk_apb registers go into chain 39 and the two clk_core
+# registers into their siblings' chain. Two flops with inverting outputs
+# keep each chain's polarity.
+proc chain_next {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      return $iterm
+    }
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $iterm
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set output [[$inst findITerm Y] getNet]
+      if {$output ne "NULL" && [chain_next $output] ne ""} {
+        return $iterm
+      }
+    }
+  }
+  return ""
+}
+
+# The clk_core registers follow each other after the first one's sibling.
+set chain_after [dict create]
+foreach name $added_registers {
+  set sibling [dict get $scan_siblings $name]
+  dict set chain_after $name $sibling
+}
+set core_registers {}
+foreach name [lsort $added_registers] {
+  if {[string match u_apb.u_core.* $name]} {
+    lappend core_registers $name
+  }
+}
+if {[llength $core_registers] > 1} {
+  set first [lindex $core_registers 0]
+  foreach name [lrange $core_registers 1 end] {
+    dict set chain_after $name $first
+    set first $name
+  }
+}
+set stitch_order {}
+foreach name [lsort $added_registers] {
+  if {$name in [lrange $core_registers 1 end]} continue
+  lappend stitch_order $name
+}
+foreach name [lrange $core_registers 1 end] {
+  lappend stitch_order $name
+}
+foreach name $stitch_order {
+  set flop [$block findInst $name]
+  set previous [find_inst [dict get $chain_after $name]]
+  set previous_net [[$previous findITerm QN] getNet]
+  set next [chain_next $previous_net]
+  if {$next eq ""} {
+    error "eco1: no chain continues after [dict get $chain_after $name]"
+  }
+  $next disconnect
+  $next connect [[$flop findITerm QN] getNet]
+  [$flop findITerm SI] connect $previous_net
+  dict set reroute [$previous_net getName] $previous_net
+  set flop_output [[$flop findITerm QN] getNet]
+  dict set reroute [$flop_output getName] $flop_output
+  progress "scan: $name after [dict get $chain_after $name]"
+}
+dict for {name net} $reroute {
+  if {$net eq "NULL"} {
+    error "eco1: net $name is gone"
+  }
+}
+
+# CHAIN REPORT
+# Each top chain walked from its scan input buffer to its scan output buffer.
+proc chain_flops {port} {
+  global block
+  set net [[[$block findInst scan_in_buffer_$port] findITerm Y] getNet]
+  set flops {}
+  while 1 {
+    set next [chain_next $net]
+    if {$next eq ""} {
+      error "eco1: chain $port ends after [llength $flops] flops"
+    }
+    set inst [$next getInst]
+    if {[string match scan_out_buffer_* [$inst getName]]} {
+      return $flops
+    }
+    if {[[$next getMTerm] getName] ne "SI"} {
+      set net [[$inst findITerm Y] getNet]
+      continue
+    }
+    lappend flops $inst
+    set net [[$inst findITerm QN] getNet]
+  }
+}
+
+set chain_report [open $build/reports/scan_chains.txt w]
+puts $chain_report [format "%-6s %-8s %6s %7s  %-50s %s" chain clock flops parity first last]
+set chain_order [dict create]
+foreach port {32 33 34 35 36 37 38 39} {
+  set order [chain_flops $port]
+  dict set chain_order $port $order
+  set clock [expr {$port == 39 ? "clk_apb" : "clk_core"}]
+  puts $chain_report [format "%-6d %-8s %6d %7d  %-50s %s" $port $clock [llength $order] [expr {[llength $order] % 2}] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+dict for {port order} $chain_order {
+  puts $chain_report "chain $port: [lmap flop $order {$flop getName}]"
+}
+close $chain_report
+
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+set resized {}
+foreach name [dict keys $start_cells] {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [[$inst getMaster] getName] ne [dict get $start_cells $name]} {
+    lappend resized $name
+  }
+}
+progress "[llength $added] cells added, [llength $resized] start cells resized"
+
+# ROUTE
+route_changed 6_eco $build/6_eco.odb
+set channel [open $build/reports/6_eco_nets.txt w]
+puts $channel [join [lsort [dict keys $reroute]] "\n"]
+close $channel
+if {$router_failed} {
+  write_db $build/6_eco.odb
+}
+
+# FLAVOURS
+# A new cell on a path that misses setup after routing takes a faster
+# flavour. The flavours share one layout, so no wire moves, the extraction
+# still holds, and the routed database is written again with the swaps.
+read_extracted $build/6_eco.odb $build/6_eco.spef
+set swaps {}
+foreach round {1 2 3 4 5 6 7 8} {
+  set_case_analysis 0 [get_ports scan_en]
+  sta::arrivals_invalid
+  set ends [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
+  set cells [dict create]
+  foreach path_end $ends {
+    foreach pin [[$path_end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      if {[dict exists $moving [$inst getName]] && [regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  unset_case_analysis [get_ports scan_en]
+  if {[dict size $cells] == 0} break
+  dict for {name inst} $cells {
+    set master [[$inst getMaster] getName]
+    set faster [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L}]
+    if {$faster eq $master} {
+      set faster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+    }
+    $inst swapMaster [$db findMaster $faster]
+    lappend swaps [list $name $faster]
+  }
+  progress "flavours round $round: [llength $ends] failing endpoints, [llength $swaps] swaps so far"
+}
+if {[llength $swaps] > 0 && !$router_failed} {
+  set script [list "read_db $build/6_eco.odb"]
+  foreach swap $swaps {
+    lassign $swap name to
+    lappend script "\[\[ord::get_db_block\] findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $to\]"
+  }
+  lappend script "write_db $build/6_eco.odb"
+  exec openroad -exit -no_init -threads 1 << [join $script "\n"] >@ stdout 2>@ stderr
+}
+
+# FIGURES AFTER
+set after [figures]
+progress "after $after"
+
+# REPORT
+set lines {}
+lappend lines [format "%-28s %12s %12s" figure start eco]
+foreach {key title} {setup "setup SS (ps)" hold "hold FF (ps)" cells "cells" leakage_uw "leakage TT (uW)"
+                     slew_violations "slew violations" capacitance_violations "capacitance violations"} {
+  lappend lines [format "%-28s %12s %12s" $title [dict get $before $key] [dict get $after $key]]
+}
+lappend lines "cells added: [llength $added]"
+lappend lines "cells removed: [llength $removed]"
+lappend lines "start cells resized: [llength $resized]"
+lappend lines "new cells to a faster flavour after routing: [llength $swaps]"
+lappend lines "nets rerouted: [dict size $reroute]"
+lappend lines "router: $violations violations, $unrouted nets without wires, $router_moved fixed nets moved,\
+  $restore_mismatches not restored, $put_back nets put back after global routing ($put_back_mismatches not exactly)"
+lappend lines "antennas: $antennas_before before, $antennas_after after"
+lappend lines "runtime: [expr {[clock seconds] - $started}] s"
+set channel [open $build/reports/6_eco.txt w]
+puts $channel [join $lines "\n"]
+puts $channel "\nadded:"
+foreach name [lsort $added] {
+  puts $channel "  $name [[[$block findInst $name] getMaster] getName]"
+}
+puts $channel "\nremoved:"
+foreach name [lsort $removed] {
+  puts $channel "  $name [dict get $start_cells $name]"
+}
+close $channel
+puts [join $lines "\n"]
+
+# VERDICT
+set failures {}
+if {$router_failed} {
+  lappend failures "the router failed ($router_error)"
+}
+if {$violations > 0 || $unrouted > 0} {
+  lappend failures "$violations router violations, $unrouted nets without wires"
+}
+if {$router_moved > 0 || $restore_mismatches > 0 || $put_back_mismatches > 0} {
+  lappend failures "fixed wires moved"
+}
+if {$antennas_after > $antennas_before} {
+  lappend failures "antennas rose from $antennas_before to $antennas_after"
+}
+if {[dict get $after setup] < 0.0} {
+  lappend failures "setup [dict get $after setup] ps"
+}
+if {[dict get $after hold] < 0.0} {
+  lappend failures "hold [dict get $after hold] ps"
+}
+foreach key {slew_violations capacitance_violations} {
+  if {[dict get $after $key] > [dict get $before $key]} {
+    lappend failures "$key rose from [dict get $before $key] to [dict get $after $key]"
+  }
+}
+if {[llength $failures] > 0} {
+  error "eco1: [join $failures {; }]"
+}
