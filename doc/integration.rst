@@ -251,10 +251,14 @@ chain list gives every chain with its clock, length, ports and the tile copy it 
 Chains         Clock         Flops per chain                Inverting
 =============  ============  =============================  ==========================
 4k to 4k + 3   ``clk_core``  357, 358, 357, 357             4k, 4k + 2, 4k + 3
-32 to 38       ``clk_core``  548, 547, 548, 548, 548, 547,  33, 37
+32 to 38       ``clk_core``  548, 547, 548, 550, 548, 547,  33, 37
                              548
-39             ``clk_apb``   103                            39
+39             ``clk_apb``   105                            39
 =============  ============  =============================  ==========================
+
+ECO 1 added two flops to chain 35 and two to chain 39, which had 548 and 103 in release 1.0, so
+no chain changed its polarity. The table gives release 1.1's lengths from the ECO stage's chain
+report. Release 1.0's hand-off lists 548 and 103 for those two chains.
 
 A chain with an odd number of flops inverts, because every scan flop shifts from its inverted
 output. The tester must expect such a chain's pattern at ``scan_out`` complemented.
@@ -312,6 +316,11 @@ in its ``MANIFEST`` (run record *Release 1.0*).
 
 Status
 ------
+
+Release 1.1 adds ECO 1 (culling off) to the top. It is not signed off: its routed database and
+sign-off run are still open (run record *ECO 1: culling off on the released top*), and the
+hand-off below is release 1.0's. Once ECO 1 is signed off, ``make handoff`` writes the top's views
+from the ECO'd database and its ``MANIFEST`` names ECO 1.
 
 Release 1.0 is signed off at 145944d. Both levels give SIGNOFF PASS under the release bars: the
 tile with +6.4 ps of setup at SS and +9.3 ps of hold at FF, the top with +10.9 ps and +1.5 ps in

@@ -525,6 +525,33 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - n/a
      - 0 (the router's count)
      - not kept
+   * - `2026-12-24-eco1-culling-off`_
+     - hiz_tile
+     - release 1.0 rebuilt from 0f85ede, 6_eco again with the trimmed stage (same DEF and netlist), SIGNOFF PASS with --release
+     - +6.4
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 2,704.6
+   * - `2026-12-24-eco1-culling-off`_
+     - hiz
+     - release 1.0 rebuilt from 0f85ede, 6_eco again with the trimmed stage (same DEF and netlist), SIGNOFF PASS with --release
+     - +10.9
+     - 0
+     - +1.5
+     - n/a
+     - 0
+     - 91,455
+   * - `2026-12-24-eco1-culling-off`_
+     - hiz_eco1
+     - ECO 1 stage: patch placed (195 cells added, 176 removed, 0 moved), router pass 1 left 25 shorts, pass 2 unfinished; not signed off
+     - n/a (before: +9.91)
+     - n/a
+     - n/a (before: +2.53)
+     - 0 (incremental global route)
+     - 25 (the router's count after pass 1)
+     - 91,455
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -550,3 +577,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-23-eco-fixed-wires: 2026-12-23-eco-fixed-wires.rst
 .. _2026-12-23-release-1.0-rebuilt-0f63f02: 2026-12-23-release-1.0-rebuilt-0f63f02.rst
 .. _2026-12-23-eco-larger-drive-put-back: 2026-12-23-eco-larger-drive-put-back.rst
+.. _2026-12-24-eco1-culling-off: 2026-12-24-eco1-culling-off.rst

@@ -6,92 +6,41 @@ the triangle's depth plane, reads the stored depth planes of the block's eight s
 eight-bank plane cache, and returns a reject, accept or ambiguous code for each of the 32 quads.
 Blocks that miss in the cache wait in a 64-entry replay queue while their records are fetched. The
 top level `hiz` carries the cache, the queues and an APB block; the tester tile `hiz_tile` is
-hardened once and placed eight times.
+hardened once and placed eight times. Release 1.1 adds ECO 1 to the top: COMPARE bit 2,
+CULL_OFF, turns culling off.
 
-![Routed top level, tiles as abstracts along the south edge](runs/hiz-routed.png)
+![Routed top level of release 1.0, tiles as abstracts along the south edge](runs/hiz-routed.png)
 
 ## Status
 
-Release 1.0 is **signed off** at commit 145944d. A clean checkout rebuilt both levels from RTL to
-GDS, post-route ECO included, and `make signoff` ran the sign-off command under the release bars
-at both levels, every check of our own and the hand-off (run record *Release 1.0*). Both levels
-give **SIGNOFF PASS**, and every own check passes, flat timing over both levels included. A
-second clean checkout built the same databases, netlists, views and parasitics at every stage of
-both levels, and GDS files that differ only in their dates (run record *Repeatable flow*).
-On a new build machine, `make signoff` from a clean checkout of 9137b65, whose build inputs are
-those of 145944d, passed every step again and gave every figure of the release run (run record
-*Release 1.0 rebuilt on a new machine*). On the next new machine, `make signoff` of ad890f9, with
-the same build inputs and stopped and started again at 7a48381 as its run record says, once more
-passed every step with every figure of the release run (run record *Release 1.0 rebuilt again on
-a new machine*). Since then, the ECO stage has changed four times. 54ce443 routed every signal
-net again once a cell was resized, c7e01cc and 9c58ec3 route the changed cells' nets alone and run the stage again
-without sizing where routed sizing fails, bf22bee fixes every other net for the router, and
-32b97c3 adds a larger drive to the setup fix and puts back the wires that global routing takes
-off nets that the stage does not route again. At the release's thresholds no cell changes size
-and the router does not run. `make signoff` from a clean checkout of 0f63f02, which holds the
-first three changes, passed every step, and both levels came out with the release's netlists,
-DEF and parasitics (run record *Release 1.0 rebuilt with the changed ECO stage*). The stage of
-32b97c3 wrote the same files again from that build's routed databases (run record *ECO stage: a
-larger drive, and wires that global routing took off*).
-`signoff/pending` is empty.
+Release 1.0 is **signed off** at commit 145944d (run record *Release 1.0*): SIGNOFF PASS under
+the release bars for `hiz_tile` and `hiz`, every own check passing, and the hand-off written. On
+this machine, a clean clone of 0f85ede rebuilt both levels, the trimmed post-route ECO stage of
+fc1f44f wrote the same DEF and netlists at both levels, and `signoff run --release` gave SIGNOFF
+PASS again for `hiz_tile` and `hiz` with the release's figures, as did every own check on the top
+(run record *ECO 1: culling off on the released top*).
 
-RTL freeze stands from commit 59ddc2e: an RTL change needs a reason from a report, a review or a
-failing test, named in its commit.
+Release 1.1 is release 1.0 with ECO 1 on the top: COMPARE bit 2, CULL_OFF, turns culling off
+(specification, section Culling off). It is **not signed off**. The patch, its bench (twelve runs, full line and branch coverage, no surviving mutant) and
+its CI check are in place, and `make eco1` has placed the change on the release's routed top with
+195 cells added, 176 removed and none moved. Its router's first pass left 25 shorts on M2 beside
+the new cells, so ECO 1 has no routed database and no sign-off run yet (run record *ECO 1:
+culling off on the released top*).
 
-What is closed:
+What is open:
 
-- Specification, interface, floorplan and integration notes, and the review table (`doc/`). Both
-  outlines are fixed at their RTL freeze figures, 36.828 x 73.44 um for the tile and
-  427.68 x 213.84 um for the top, within the die_area_um2 goals of 2,705 and 91,456 um2.
-- The replay and fill protocol, model-checked in Murphi before its RTL (`make model`).
-- The whole RTL of both levels and a self-checking testbench with a bit-exact reference model.
-  The release bars are met at both levels: lines and branches at 100% and the mutant bars. One
-  control mutant of the tile, a lost reset of `offset_valid`, survives the top's bench, since
-  nothing at the top's ports can show it. The tile's own bench catches it in its `reset_pulses`
-  run, which a release does not count (*Verification*, section Mutants and coverage).
-- A repeatable flow at both levels: synthesis sorted after splitnets, the top's leaf balancing in
-  a fixed order, and a mirroring pass of our own in place of OpenROAD's `optimize_mirroring`
-  (run record *Repeatable flow*).
-- The top's clock tree with its leaf buffers moved to their sinks, which takes the worst clock pin
-  slew at TT from 71.2 ps to 40.1 ps, under the 60 ps limit (run record *Release 1.0*).
-- Hold repair at the top with each chain re-walked by clock leaf after the tree, the kit's two
-  smaller delay cells, the setup repair's margin kept at each buffer's loads, and hold buffers
-  that routing made late taken out before global route's setup repair: 2,456 hold buffers,
-  against 5,881 in the third route (run record *hiz: hold buffers by class*).
-- The post-route ECO stage at both levels: a setup fix by faster flavours and then a larger
-  drive where the routed block misses setup, then Vt and power recovery that keeps the cells on
-  the paths into the tiles and SRAMs at their routed flavour. Leakage at TT falls by 80% in the
-  tile and 41% at the top (run record *Vt and power recovery at both levels*). Where a cell
-  changes size, its nets alone are routed again, with every other net fixed for the router and
-  written back exactly, each router pass in a session of its own, and fixed nets within 1 um of
-  a violation freed for the next pass. Wires that the global router takes off other nets are put
-  back before the detailed router runs. Paths that the new wires take below a floor get faster
-  flavours, or slower ones for hold. Where routed sizing fails the stage or saves too little,
-  the stage runs again without it. Forced on copies of the routed databases, sizing of 272 cells
-  in the tile and a larger drive on six cells at the top, which closed the top's -12.65 ps alone,
-  each routed clean and passed the stage, and the tile's database gave SIGNOFF PASS (run records
-  *ECO stage: every other net fixed for the router* and *ECO stage: a larger drive, and wires
-  that global routing took off*).
-- The committed tile views, held by sign-off to the ones rebuilt from the routed tile.
-- The hand-off folder (`make handoff`), with its read-back of the top's abstract and its SS, TT
-  and FF views as an integrator would read them.
+- ECO 1's routing, final files, `signoff run signoff/hiz_eco1.toml --release`, its own checks
+  and the hand-off from the ECO'd top; then `make signoff` of release 1.1 from a clean checkout.
+  Both stand in `signoff/pending`.
+- The top's hold at FF is thin: +1.5 ps at sign-off and +1.3 ps in flat timing over both levels.
+  The top's setup rests on the post-route ECO stage's fix by faster flavours (-12.65 ps to
+  +9.91 ps).
+- A larger drive in that fix passed the stage in one trial at the top and has not been through
+  sign-off.
 
-What is open: nothing under the release bars. The limits of the command's figures and the two
-locked figures that differ from the requirements are below the table. Two margins are thin. Hold
-at FF at the top is +1.5 ps at sign-off and +1.3 ps in flat timing over both levels. The top's
-routed setup depends on the ECO stage's setup fix, which took it from -12.65 ps to +9.91 ps on two
-endpoints by faster flavours. The larger drive has passed the stage in one trial at the top and
-has not been through sign-off, and the fix adds no buffer. Sizing itself saves only 0.34% of the
-tile's leakage after the Vt swaps and 0.10% of the top's, and the flavours that hold the floors
-after routing cost more than that: the tile's forced trial leaked 3.932 uW against 3.881 uW with
-the Vt swaps alone. The build therefore keeps the Vt swaps alone at both levels. The top's routed
-sizing fell 0.37 ps short of its hold floor in a trial whose router, as we found later, could
-also route nets that the global router had left without wires. It has not been tried again with
-those wires put back, and no routed-sizing database of the top has been through sign-off.
-
-Figures come from the release run of 145944d unless a row names another run. `runs/table.rst`
-lists every run. `runs/signoff.csv` holds the figures of the release run, written by recording
-runs of their own, since the command refuses `--release` with `--record`.
+`runs/table.rst` lists every run and links its record. Figures below come from the release run of
+145944d and were given again by this session's sign-off runs of `hiz_tile` and `hiz`, unless a
+row names another run. `runs/signoff.csv` holds the figures of the release run.
 
 ## Targets and results
 
@@ -131,13 +80,13 @@ as above.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, run by `.ci/run`: bench, mutants and lock at both levels, the tile's flow through global placement with its early sign-off and floorplan check, the top's early sign-off on its synthesized netlist, and the four-state simulation |
-| `make tile`, `make top` | Each level from synthesis to GDS and its views, post-route ECO included; the top reads the tile's views from `build/hiz_tile/views`, so it builds the tile first |
-| `make signoff` | Both levels to GDS, the `signoff` command on each under the release bars, every own check and the hand-off folder, listing each step that fails (about four hours) |
-| `make handoff` | The hand-off folder `build/handoff/` from the signed-off databases |
-| `make checks` | The project's own checks on the routed netlists: four-state simulation, Vt report, clock insertion and skew over both levels, flat timing. They read the sign-off runs' layouts, so they follow `make signoff` |
-| `make top-scan-shift` | Shift simulation of every chain of the routed top, through the tile copies, after `make top` |
-| `make check-floorplan` | The tile's floorplan check on its placed database |
+| `make ci` | The test command, run by `.ci/run`: bench, mutants and lock at both levels, the bench of ECO 1 on the patched copy, the tile's flow through global placement with its early sign-off and floorplan check, the top's early sign-off on its synthesized netlist, and the four-state simulation |
+| `make tile`, `make top` | Each level of release 1.0 from synthesis to GDS and its views, post-route ECO included; the top reads the tile's views from `build/hiz_tile/views`, so it builds the tile first |
+| `make eco1` | ECO 1 on the release's routed top: the patch in `eco/` applied to a copy, its synthesis, the change on the routed database, fill, extraction, GDS and the top's views |
+| `make signoff` | Both levels and ECO 1 to GDS, the `signoff` command on `hiz_tile`, `hiz` and `hiz_eco1` under the release bars, every own check and the hand-off folder, listing each step that fails |
+| `make handoff` | The hand-off folder `build/handoff/` from the tile and the ECO'd top |
+| `make checks`, `make eco1-checks` | The project's own checks on the routed netlists: four-state simulation, Vt report, clock insertion and skew over both levels, flat timing, and for the ECO'd top also the scan shift of every chain. They read the sign-off runs' layouts, so they follow `make signoff` |
+| `make top-scan-shift` | Shift simulation of every chain of the release's routed top, through the tile copies |
 | `make model` | The replay protocol's Murphi models (outside CI) |
 | `make evaluators-9` | The tile synthesized and the bench run with nine evaluators |
 | `make committed-views` | Copies the rebuilt tile views into `views/` |
@@ -152,17 +101,18 @@ needs root.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog of both levels, one module per file |
-| `tb/` | Testbench and reference model |
+| `rtl/` | SystemVerilog of both levels at release 1.0, one module per file |
+| `tb/` | Testbench and reference model at release 1.0 |
+| `eco/` | ECO 1's patch to the RTL, the bench and the reference model |
 | `model/` | Murphi models of the replay and fill protocol |
 | `constraints/` | SDC by level and mode (func, shift) |
-| `flow/` | ORFS synthesis settings and the project's own Tcl stages, ECO included |
-| `signoff/` | Sign-off configuration and locked limits |
+| `flow/` | ORFS synthesis settings and the project's own Tcl stages, the post-route ECO and ECO 1 included |
+| `signoff/` | Sign-off configuration and locked limits of `hiz_tile`, `hiz` and `hiz_eco1` |
 | `views/` | The tile's LEF and Liberty views, for CI and the top's early sign-off |
 | `macros/` | The project's model of the kit's 64x64 register file |
 | `doc/` | Specification, interface, floorplan, integration notes, review and verification plan |
 | `runs/` | Run table, run records and layout pictures |
-| `tests/`, `scripts/`, `mk/` | The project's own checks and their bad inputs |
+| `tests/`, `scripts/`, `mk/` | The project's own checks and their bad inputs, and the ECO's netlist compare |
 | `designs/`, `design.json` | File lists and settings of each level for synthesis and sign-off |
 | `sim/` | Simulation model of the clock gate for gate-level runs |
 | `.ci/` | The CI entry point |
