@@ -104,9 +104,31 @@ them; they go under the ``[frozen]`` table's ``except`` once the stage has passe
 The first router pass over the touched nets, with every other net fixed, ended after ten
 iterations with 25 shorts, all on M2, most of them between a new cell's net and a fixed net
 beside the new cells near (250, 80) um, where the result stage sits. The stage freed the 771
-fixed nets within 1 um of them for its second pass, which was still running when this record was
-written. No routed database of ECO 1 exists yet, so the ECO has no sign-off run, no figures after
-the change and no own checks.
+fixed nets within 1 um of them, and its second pass routed clean without moving any other wire:
+
+::
+
+   eco_route: 0 violations
+   eco1: routed 1100 nets, 0 violations, 0 without wires, 0 fixed nets moved, 0 not restored, 6504 s
+   eco1: flavours round 6: 15 failing endpoints, 202 swaps so far, 6608 s
+
+   figure                              start          eco
+   setup SS (ps)                        9.91       -64.28
+   hold FF (ps)                         2.53      -202.74
+   cells                               22153        22172
+   leakage TT (uW)                    24.449       25.333
+   slew violations                         0           81
+   Error: eco1.tcl, 649 eco1: setup -64.28 ps; hold -202.74 ps; slew_violations rose from 0 to 81
+
+Timing failed after routing, and the stage failed and make deleted its database, as they must.
+Faster flavours on 202 new cells left 15 endpoints below zero. The cause is not traced yet. The
+new cells keep the drives that synthesis gave them, while the nets that they now drive were
+sized and buffered by repair in the release, and ``cfg_compare[2]`` (one x1 flop) feeds the force
+of all eight tiles across the result stage, so the 81 slew violations and the setup loss most
+likely come from weak new drivers. Hold of -202.7 ps at FF is not explained by that and needs its
+path read first. The next run must size or buffer the new cells' nets (``repair_design`` on the
+new cells alone stopped on RSZ-3006, see above) before routing. ECO 1 therefore has no routed
+database, no sign-off run and no own checks on the ECO'd top yet.
 
 The release's levels were signed off again beside it: ``signoff run --release`` gave SIGNOFF PASS
 for ``hiz_tile`` (29 passed; setup +6.4 ps, hold +9.3 ps, 4.3917 mW) and ``hiz`` (30 passed;
@@ -114,8 +136,6 @@ setup +10.9 ps, hold +1.5 ps, 166.53 mW), and ``make top-scan-shift``, ``top-sca
 ``check-four-state``, ``check-vt``, ``check-clocks`` (insertion 506.8 ps, skew 84.6 ps at SS) and
 ``check-flat-timing`` (setup +8.1 ps, hold +1.3 ps at func FF) passed with the release's figures.
 
-What is open: the router's second pass, then the ECO's final files, its sign-off run with the
+What is open: drives for the new cells and the cause of the hold figure, then the ECO's final files, its sign-off run with the
 removed cells under ``except``, its own checks, the hand-off from the ECO'd top and ``make
-signoff`` of release 1.1 from a clean checkout. If the shorts stay, the next step is to keep the
-new cells a site away from the fixed wires' pins, or to free the nets of the cells around them
-from the first pass.
+signoff`` of release 1.1 from a clean checkout.

@@ -545,12 +545,12 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 91,455
    * - `2026-12-24-eco1-culling-off`_
      - hiz_eco1
-     - ECO 1 stage: patch placed (195 cells added, 176 removed, 0 moved), router pass 1 left 25 shorts, pass 2 unfinished; not signed off
-     - n/a (before: +9.91)
+     - ECO 1 stage: patch placed (195 cells added, 176 removed, 0 moved), 1,100 nets routed clean in two passes, timing failed, 81 slew violations; not signed off
+     - -64.3 (ECO report; before +9.91)
      - n/a
-     - n/a (before: +2.53)
+     - -202.7 (ECO report; before +2.53)
      - 0 (incremental global route)
-     - 25 (the router's count after pass 1)
+     - 0 (the router's count; 25 after pass 1)
      - 91,455
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst

@@ -21,15 +21,18 @@ PASS again for `hiz_tile` and `hiz` with the release's figures, as did every own
 (run record *ECO 1: culling off on the released top*).
 
 Release 1.1 is release 1.0 with ECO 1 on the top: COMPARE bit 2, CULL_OFF, turns culling off
-(specification, section Culling off). It is **not signed off**. The patch, its bench (twelve runs, full line and branch coverage, no surviving mutant) and
-its CI check are in place, and `make eco1` has placed the change on the release's routed top with
-195 cells added, 176 removed and none moved. Its router's first pass left 25 shorts on M2 beside
-the new cells, so ECO 1 has no routed database and no sign-off run yet (run record *ECO 1:
-culling off on the released top*).
+(specification, section Culling off). It is **not signed off**. The patch, its bench (twelve runs,
+full line and branch coverage, no surviving mutant) and its CI check are in place, and `make eco1`
+has placed the change on the release's routed top with 195 cells added, 176 removed and none moved.
+Its router then routed the 1,100 touched nets clean without moving any other wire, but the routed
+top missed setup (-64.3 ps) and hold (-202.7 ps) and had 81 slew violations, so the stage failed,
+and ECO 1 has no routed database and no sign-off run yet (run record *ECO 1: culling off on the
+released top*).
 
 What is open:
 
-- ECO 1's routing, final files, `signoff run signoff/hiz_eco1.toml --release`, its own checks
+- ECO 1's timing after routing (drives for the new cells, and the hold path still to be read),
+  its final files, `signoff run signoff/hiz_eco1.toml --release`, its own checks
   and the hand-off from the ECO'd top; then `make signoff` of release 1.1 from a clean checkout.
   Both stand in `signoff/pending`.
 - The top's hold at FF is thin: +1.5 ps at sign-off and +1.3 ps in flat timing over both levels.
