@@ -121,14 +121,27 @@ fixed nets within 1 um of them, and its second pass routed clean without moving 
    Error: eco1.tcl, 649 eco1: setup -64.28 ps; hold -202.74 ps; slew_violations rose from 0 to 81
 
 Timing failed after routing, and the stage failed and make deleted its database, as they must.
-Faster flavours on 202 new cells left 15 endpoints below zero. The cause is not traced yet. The
-new cells keep the drives that synthesis gave them, while the nets that they now drive were
-sized and buffered by repair in the release, and ``cfg_compare[2]`` (one x1 flop) feeds the force
-of all eight tiles across the result stage, so the 81 slew violations and the setup loss most
-likely come from weak new drivers. Hold of -202.7 ps at FF is not explained by that and needs its
-path read first. The next run must size or buffer the new cells' nets (``repair_design`` on the
-new cells alone stopped on RSZ-3006, see above) before routing. ECO 1 therefore has no routed
-database, no sign-off run and no own checks on the ECO'd top yet.
+Faster flavours on 202 new cells left 15 endpoints below zero. A session of its own on the
+router's database before the flavour swaps, with the stage's parasitics, shows the cause on the
+worst setup path at SS (-570.6 ps there):
+
+::
+
+   Fanout  Cap  Slew  Delay   Time
+     5    38.3 450.4  263.2  755.7 v u_apb.u_core.cfg_compare[2]$_SDFF_PN0_/QN (SDFHx1_ASAP7_75t_R)
+    10    35.1 226.4  192.4  948.0 v eco1__11986_/Y (BUFx2_ASAP7_75t_R)
+     8    22.7 419.3  402.4 1350.4 ^ eco1__12082_/Y (NAND2x1_ASAP7_75t_R)
+     ...                         1883.9 v u_counters.tile_counts[25]$_DFF_P_/D
+                                 -570.6   slack (VIOLATED)
+
+The new ``cfg_compare[2]``, one x1 flop, and the x1 and x2 cells after it carry CULL_OFF to the
+force of all eight tiles and the counter across the result stage, with slews of 420 to 685 ps
+against the 320 ps limit. The new cells keep the drives that synthesis gave them, which never saw
+these wires. The same session gives +1.9 ps of hold at FF, so the stage's -202.7 ps comes after
+the flavour swaps or from the stage's own timer after so many edits; it was not traced. The next
+run must size and buffer the new cells' nets before routing (``repair_design`` on the new cells
+alone stopped on RSZ-3006, see above). ECO 1 therefore has no routed database, no sign-off run
+and no own checks on the ECO'd top yet.
 
 The release's levels were signed off again beside it: ``signoff run --release`` gave SIGNOFF PASS
 for ``hiz_tile`` (29 passed; setup +6.4 ps, hold +9.3 ps, 4.3917 mW) and ``hiz`` (30 passed;
