@@ -81,7 +81,7 @@ that failed changed the stage:
 Result
 ------
 
-The build's run of ``make eco1`` (commit fc1f44f with the two fixes above) placed the patch on
+The build's run of ``make eco1`` (commit fc1f44f, which holds the fixes above) placed the patch on
 the release's routed top:
 
 ::
