@@ -62,7 +62,7 @@ define eco1_stage
 endef
 
 $(ECO1_STAMPS)/6_eco: $(ECO1_STAMPS)/1_synth $(TOP_STAMPS)/6_eco FORCE
-	@$(STAMP) $@ $< $(TOP_STAMPS)/6_eco -t "$(ECO1_ENV)" $(SHARED_TCL) flow/hiz/eco1.tcl scripts/eco_patch.py \
+	@$(STAMP) $@ $< $(TOP_STAMPS)/6_eco -t "$(ECO1_ENV)" $(SHARED_TCL) flow/hiz/eco1.tcl flow/hiz/eco1_figures.tcl flow/hiz/eco1_timing.tcl scripts/eco_patch.py \
 	  flow/scripts/eco_changes.tcl flow/scripts/eco_route.tcl flow/scripts/wires.tcl $(TOP_SDC)
 
 $(ECO1)/6_eco.odb: $(ECO1_STAMPS)/6_eco $(ECO1)/1_synth.v $(TOP)/6_eco.odb $(TOP)/1_synth.v

@@ -60,43 +60,7 @@ proc find_inst {name} {
 }
 
 # FIGURES
-# Setup in function with the scan enable held low at SS, hold with it free at
-# FF, so that the shift paths count too. Every worst slack is read after all
-# arrivals are invalidated, as in the post-route ECO stage.
-set standard_types {CORE CORE_TIEHIGH CORE_TIELOW}
-set typical [sta::find_scene TT]
-
-proc figures {} {
-  set_case_analysis 0 [get_ports scan_en]
-  sta::arrivals_invalid
-  set setup [worst_slack -max -corner SS]
-  unset_case_analysis [get_ports scan_en]
-  sta::arrivals_invalid
-  set hold [worst_slack -min -corner FF]
-  set cells 0
-  set leakage 0.0
-  foreach inst [$::block getInsts] {
-    if {[[$inst getMaster] getType] in $::standard_types} {
-      incr cells
-      set power [sta::instance_power [sta::find_instance [$inst getName]] $::typical]
-      set leakage [expr {$leakage + [lindex $power 2]}]
-    }
-  }
-  return [dict create setup [format %.2f $setup] hold [format %.2f $hold] cells $cells \
-    leakage_uw [format %.3f [expr {$leakage * 1e6}]] \
-    slew_violations [sta::max_slew_violation_count] capacitance_violations [sta::max_capacitance_violation_count]]
-}
-
-proc read_extracted {database spef} {
-  file delete $spef
-  exec openroad -exit -no_init -threads 1 << [join [list \
-    "read_db $database" \
-    "extract_parasitics -ext_model_file $::platform/rcx_patterns.rules" \
-    "write_spef $spef"] "\n"] >@ stdout 2>@ stderr
-  foreach corner {SS FF TT} {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/hiz/eco1_figures.tcl
 
 foreach corner {SS FF TT} {
   read_spef -corner $corner build/hiz/6_eco.spef
@@ -390,15 +354,6 @@ foreach name $added {
   }
 }
 
-source flow/scripts/eco_changes.tcl
-set moving [dict create]
-foreach name $added {
-  dict set moving $name 1
-}
-set reroute [place_changed $moving]
-foreach name [dict keys $touched] {
-  dict set reroute $name [$block findNet $name]
-}
 
 # SCAN CHAINS
 # Each new register joins the chain right after its sibling on the same
@@ -449,6 +404,7 @@ if {[llength $core_registers] > 1} {
     set first $name
   }
 }
+set scan_nets [dict create]
 set stitch_order {}
 foreach name [lsort $added_registers] {
   if {$name in [lrange $core_registers 1 end]} continue
@@ -468,15 +424,254 @@ foreach name $stitch_order {
   $next disconnect
   $next connect [[$flop findITerm QN] getNet]
   [$flop findITerm SI] connect $previous_net
-  dict set reroute [$previous_net getName] $previous_net
-  set flop_output [[$flop findITerm QN] getNet]
-  dict set reroute [$flop_output getName] $flop_output
+  dict set scan_nets [$previous_net getName] 1
+  dict set scan_nets [[[$flop findITerm QN] getNet] getName] 1
   progress "scan: $name after [dict get $chain_after $name]"
 }
-dict for {name net} $reroute {
+
+# CONSTRAINTS AGAIN
+# The crossing constraints collect their registers when the SDC is read, so
+# it is read again now that the new registers exist.
+read_sdc constraints/hiz_func.sdc
+set_propagated_clock [all_clocks]
+
+# DRIVES
+# Synthesis sized the new cells for no wire, and CULL_OFF crosses the result
+# stage to the codes of all eight tiles and to the counter. Each net that a
+# new cell drives is repaired for slew, capacitance and length with
+# placement parasitics, so that buffers and drives follow its wires. Wires
+# of up to 160 um, against the flow's 100, stay whole, which keeps the new
+# cells inside the ECO's 250. Every start cell keeps its size.
+estimate_parasitics -placement
+set max_wire [sta::distance_ui_sta 160]
+
+proc new_cells {} {
+  set cells [dict create]
+  foreach inst [$::block getInsts] {
+    if {![dict exists $::start_cells [$inst getName]]} {
+      dict set cells [$inst getName] $inst
+    }
+  }
+  return $cells
+}
+
+set repaired_before [llength [$block getInsts]]
+
+# A start net that gained new loads far from its driver gives them a buffer
+# beside the driver, so that the start cell keeps its size and its old loads
+# their slew.
+set far_slew 180.0
+set isolated 0
+set start_driven [dict create]
+dict for {name inst} [new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] || $net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![dict exists $start_cells [[$driver getInst] getName]]} continue
+    dict lappend start_driven [$net getName] [sta::find_pin "$name/[[$iterm getMTerm] getName]"]
+  }
+}
+dict for {name loads} $start_driven {
+  set slew 0.0
+  foreach pin $loads {
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
+  }
+  if {$slew < $far_slew} continue
+  set box [[[$block findNet $name] getFirstOutput] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set unit [$block getDbUnitsPerMicron]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [sta::find_net $name] -load_pins $loads \
+    -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name eco1_far -net_name eco1_far_net
+  incr isolated
+}
+estimate_parasitics -placement
+
+set driven {}
+dict for {name inst} [new_cells] {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isSpecial]} {
+      lappend driven [$net getName]
+    }
+  }
+}
+foreach name [lsort -unique $driven] {
+  rsz::repair_net_cmd [sta::find_net $name] $max_wire 20 20
+}
+dict for {name inst} [new_cells] {
+  set master [[$inst getMaster] getName]
+  set slowest [regsub {_ASAP7_75t_(SL|L)$} $master {_ASAP7_75t_R}]
+  if {$slowest ne $master} {
+    $inst swapMaster [$db findMaster $slowest]
+  }
+}
+estimate_parasitics -placement
+progress "drives: $isolated start nets with a buffer for far new loads, [llength [lsort -unique $driven]] new nets\
+  repaired, [expr {[llength [$block getInsts]] - $repaired_before}] buffers added"
+
+# SETUP BEFORE ROUTING
+# A path through new cells with less than the margin at SS takes the next
+# drive of a new cell whose output is slow, else its next faster flavour.
+# The margin covers the detour that the legalizer and the router add.
+set drives [dict create]
+foreach lib [$db getLibs] {
+  foreach master [$lib getMasters] {
+    if {[regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} [$master getName] -> base drive vt]} {
+      dict lappend drives $base,$vt [list $drive [$master getName]]
+    }
+  }
+}
+
+proc larger {master} {
+  if {![regexp {^(\w+?)x(\d+)f?_ASAP7_75t_(R|L|SL)$} $master -> base drive vt]} {
+    return ""
+  }
+  foreach option [lsort -integer -index 0 [dict get $::drives $base,$vt]] {
+    if {[lindex $option 0] > $drive} {
+      return [lindex $option 1]
+    }
+  }
+  return ""
+}
+
+proc faster {master} {
+  set next [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L}]
+  if {$next eq $master} {
+    set next [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
+  }
+  expr {$next eq $master ? "" : $next}
+}
+
+proc new_cells_on {path_ends} {
+  set cells [dict create]
+  foreach path_end $path_ends {
+    foreach pin [[$path_end path] pins] {
+      set term [sta::sta_to_db_pin $pin]
+      if {$term eq "NULL"} continue
+      set inst [$term getInst]
+      if {![dict exists $::start_cells [$inst getName]]} {
+        dict set cells [$inst getName] $inst
+      }
+    }
+  }
+  return $cells
+}
+
+# Paths are searched through the new cells' outputs and to the new registers'
+# data pins alone, since with placement parasitics many start paths lie
+# inside the margins too.
+proc new_pins {direction} {
+  set pins {}
+  dict for {name inst} [new_cells] {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] isSpecial]} continue
+      set pin_name [[$iterm getMTerm] getName]
+      if {$direction eq "output" && [$iterm isOutputSignal]
+          || $direction eq "data" && [[$inst getMaster] isSequential] && $pin_name in {D SI SE}} {
+        lappend pins [sta::find_pin "$name/$pin_name"]
+      }
+    }
+  }
+  return $pins
+}
+
+proc output_slew {inst} {
+  set slew 0.0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set pin [sta::find_pin "[$inst getName]/[[$iterm getMTerm] getName]"]
+      set slew [expr {max($slew, [get_property $pin slew_max])}]
+    }
+  }
+  return $slew
+}
+
+set setup_margin 20.0
+set slow_output 60.0
+set upsized 0
+set early_swaps 0
+foreach round {1 2 3 4 5 6 7 8} {
+  set_case_analysis 0 [get_ports scan_en]
+  sta::arrivals_invalid
+  set ends [find_timing_paths -path_delay max -corner SS -through [new_pins output] -slack_max $setup_margin \
+    -group_path_count 200 -endpoint_path_count 1]
+  set cells [new_cells_on $ends]
+  unset_case_analysis [get_ports scan_en]
+  set changes 0
+  dict for {name inst} $cells {
+    set master [[$inst getMaster] getName]
+    set next [larger $master]
+    if {$next eq "" || [output_slew $inst] < $slow_output} {
+      set next [faster $master]
+      if {$next ne ""} {
+        incr early_swaps
+      }
+    } else {
+      incr upsized
+    }
+    if {$next ne ""} {
+      $inst swapMaster [$db findMaster $next]
+      incr changes
+    }
+  }
+  estimate_parasitics -placement
+  progress "setup round $round: [llength $ends] endpoints under the margin, $upsized upsized, $early_swaps faster"
+  if {$changes == 0} break
+}
+
+# HOLD BEFORE ROUTING
+# A path through new cells with less than the margin at FF, with the scan
+# enable free, gets a hold buffer ahead of its endpoint. The new scan flops'
+# inputs come straight from their siblings' outputs.
+set hold_margin 10.0
+set hold_cells [get_lib_cells */HB1xp67_ASAP7_75t_R]
+unset_dont_use $hold_cells
+set hold_buffers 0
+foreach round {1 2 3 4 5 6} {
+  sta::arrivals_invalid
+  # A search frees the paths of the one before it.
+  set pins [dict create]
+  set found 0
+  foreach {option targets} [list -through [new_pins output] -to [new_pins data]] {
+    set ends [find_timing_paths -path_delay min -corner FF $option $targets -slack_max $hold_margin \
+      -group_path_count 200 -endpoint_path_count 1]
+    incr found [llength $ends]
+    foreach path_end $ends {
+      dict set pins [get_full_name [$path_end pin]] [$path_end pin]
+    }
+  }
+  set pins [dict values $pins]
+  foreach pin $pins {
+    lassign [centre [[sta::sta_to_db_pin $pin] getInst]] x y
+    set unit [$block getDbUnitsPerMicron]
+    insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -net [get_nets -of_objects $pin] -load_pins [list $pin] \
+      -location [list [expr {double($x) / $unit}] [expr {double($y) / $unit}]] -buffer_name eco1_hold -net_name eco1_hold_net
+    incr hold_buffers
+  }
+  estimate_parasitics -placement
+  progress "hold round $round: $found paths under the margin to [llength $pins] endpoints, $hold_buffers buffers"
+  if {[llength $pins] == 0} break
+}
+set_dont_use $hold_cells
+
+# LEGAL PLACEMENT
+# Every new cell, buffers included, is legalized with every start cell
+# locked. Touched start nets and the chains' changed links are routed again
+# with the new cells' nets.
+source flow/scripts/eco_changes.tcl
+set moving [dict create]
+foreach name [dict keys [new_cells]] {
+  dict set moving $name 1
+}
+set reroute [place_changed $moving]
+foreach name [concat [dict keys $touched] [dict keys $scan_nets]] {
+  set net [$block findNet $name]
   if {$net eq "NULL"} {
     error "eco1: net $name is gone"
   }
+  dict set reroute $name $net
 }
 
 # CHAIN REPORT
@@ -542,52 +737,26 @@ if {$router_failed} {
   write_db $build/6_eco.odb
 }
 
-# FLAVOURS
-# A new cell on a path that misses setup after routing takes a faster
-# flavour. The flavours share one layout, so no wire moves, the extraction
-# still holds, and the routed database is written again with the swaps.
-read_extracted $build/6_eco.odb $build/6_eco.spef
-set swaps {}
-foreach round {1 2 3 4 5 6 7 8} {
-  set_case_analysis 0 [get_ports scan_en]
-  sta::arrivals_invalid
-  set ends [find_timing_paths -path_delay max -corner SS -slack_max 0.0 -group_path_count 100 -endpoint_path_count 1]
-  set cells [dict create]
-  foreach path_end $ends {
-    foreach pin [[$path_end path] pins] {
-      set term [sta::sta_to_db_pin $pin]
-      if {$term eq "NULL"} continue
-      set inst [$term getInst]
-      if {[dict exists $moving [$inst getName]] && [regexp {_ASAP7_75t_(L|R)$} [[$inst getMaster] getName]]} {
-        dict set cells [$inst getName] $inst
-      }
-    }
+# TIMING AFTER ROUTING
+# A session of its own reads the routed database, extracts it, gives new
+# cells on paths that miss setup a faster flavour, and writes the figures
+# and the worst paths. This session's timer has seen every edit and the
+# router's sessions have changed the wires since.
+set channel [open $build/new_cells.txt w]
+puts $channel [join [lsort [dict keys $moving]] "\n"]
+close $channel
+set after $before
+set swaps 0
+if {!$router_failed} {
+  set ::env(ECO1_ROUTED) $build/6_eco.odb
+  if {[catch {exec openroad -exit -no_init -threads $stage_threads flow/hiz/eco1_timing.tcl 2>@1} timing_log]
+      || ![regexp {eco1_timing: after ([^\n]*)} $timing_log -> after]
+      || ![regexp {eco1_timing: swaps (\d+)} $timing_log -> swaps]} {
+    puts $timing_log
+    error "eco1: no figures from the timing session"
   }
-  unset_case_analysis [get_ports scan_en]
-  if {[dict size $cells] == 0} break
-  dict for {name inst} $cells {
-    set master [[$inst getMaster] getName]
-    set faster [regsub {_ASAP7_75t_R$} $master {_ASAP7_75t_L}]
-    if {$faster eq $master} {
-      set faster [regsub {_ASAP7_75t_L$} $master {_ASAP7_75t_SL}]
-    }
-    $inst swapMaster [$db findMaster $faster]
-    lappend swaps [list $name $faster]
-  }
-  progress "flavours round $round: [llength $ends] failing endpoints, [llength $swaps] swaps so far"
+  puts $timing_log
 }
-if {[llength $swaps] > 0 && !$router_failed} {
-  set script [list "read_db $build/6_eco.odb"]
-  foreach swap $swaps {
-    lassign $swap name to
-    lappend script "\[\[ord::get_db_block\] findInst {$name}\] swapMaster \[\[ord::get_db\] findMaster $to\]"
-  }
-  lappend script "write_db $build/6_eco.odb"
-  exec openroad -exit -no_init -threads 1 << [join $script "\n"] >@ stdout 2>@ stderr
-}
-
-# FIGURES AFTER
-set after [figures]
 progress "after $after"
 
 # REPORT
@@ -600,7 +769,9 @@ foreach {key title} {setup "setup SS (ps)" hold "hold FF (ps)" cells "cells" lea
 lappend lines "cells added: [llength $added]"
 lappend lines "cells removed: [llength $removed]"
 lappend lines "start cells resized: [llength $resized]"
-lappend lines "new cells to a faster flavour after routing: [llength $swaps]"
+lappend lines "new cells sized up before routing: $upsized"
+lappend lines "new cells to a faster flavour: $early_swaps before routing, $swaps after"
+lappend lines "hold buffers: $hold_buffers"
 lappend lines "nets rerouted: [dict size $reroute]"
 lappend lines "router: $violations violations, $unrouted nets without wires, $router_moved fixed nets moved,\
   $restore_mismatches not restored, $put_back nets put back after global routing ($put_back_mismatches not exactly)"
