@@ -747,11 +747,13 @@ puts $channel [join [lsort [dict keys $moving]] "\n"]
 close $channel
 set after $before
 set swaps 0
+set start_swaps 0
 if {!$router_failed} {
   set ::env(ECO1_ROUTED) $build/6_eco.odb
+  set ::env(ECO1_HOLD_FLOOR) [dict get $before hold]
   if {[catch {exec openroad -exit -no_init -threads $stage_threads flow/hiz/eco1_timing.tcl 2>@1} timing_log]
       || ![regexp {eco1_timing: after ([^\n]*)} $timing_log -> after]
-      || ![regexp {eco1_timing: swaps (\d+)} $timing_log -> swaps]} {
+      || ![regexp {eco1_timing: swaps (\d+) start (\d+)} $timing_log -> swaps start_swaps]} {
     puts $timing_log
     error "eco1: no figures from the timing session"
   }
@@ -768,7 +770,7 @@ foreach {key title} {setup "setup SS (ps)" hold "hold FF (ps)" cells "cells" lea
 }
 lappend lines "cells added: [llength $added]"
 lappend lines "cells removed: [llength $removed]"
-lappend lines "start cells resized: [llength $resized]"
+lappend lines "start cells resized: [llength $resized], and $start_swaps to a faster flavour after routing"
 lappend lines "new cells sized up before routing: $upsized"
 lappend lines "new cells to a faster flavour: $early_swaps before routing, $swaps after"
 lappend lines "hold buffers: $hold_buffers"
@@ -815,6 +817,11 @@ foreach key {slew_violations capacitance_violations} {
     lappend failures "$key rose from [dict get $before $key] to [dict get $after $key]"
   }
 }
+# A database that fails keeps its routing for the next look, since make
+# deletes the stage's output.
 if {[llength $failures] > 0} {
+  if {!$router_failed} {
+    file copy -force $build/6_eco.odb $build/6_eco_failed.odb
+  }
   error "eco1: [join $failures {; }]"
 }
