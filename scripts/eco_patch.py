@@ -224,15 +224,22 @@ def read_functions(paths):
 PATTERNS = 2048
 MASK = (1 << PATTERNS) - 1
 
+# A pair of nets that read at most this many sources is also compared on
+# every assignment of them, since a decode of many address bits is 0 in
+# almost every random pattern and would match any other such decode.
+EXACT_SOURCES = 16
+
 
 class Signatures:
-    def __init__(self, netlist, functions, overrides=None, overrides_support=None):
+    def __init__(self, netlist, functions, overrides=None, overrides_support=None, columns=None):
         self.netlist = netlist
         self.functions = functions
         self.overrides = overrides or {}
         self.overrides_support = overrides_support or {}
         self.memo = {}
         self.supports = {}
+        self.columns = columns
+        self.mask = MASK if columns is None else (1 << (1 << len(columns))) - 1
 
     @staticmethod
     def random(name):
@@ -260,12 +267,14 @@ class Signatures:
             return self.memo[net]
         if net in self.overrides:
             value = self.overrides[net]
+            if callable(value):
+                value = value(net)
         elif net.startswith("1'b"):
-            value = MASK if net == "1'b1" else 0
+            value = self.mask if net == "1'b1" else 0
         else:
             name = self.source_name(net)
             if name is not None:
-                value = self.random(name)
+                value = self.random(name) if self.columns is None else self.columns[name]
             else:
                 value = self.gate(net)
         self.memo[net] = value
@@ -290,21 +299,64 @@ class Signatures:
         return result
 
     def same(self, net, other, other_net):
-        return self.value(net) == other.value(other_net) and self.support(net) == other.support(other_net)
+        """Equal values, and the other net reads the same sources or some of them.
+
+        A cone that also reads a source that can't change it (the release's
+        bank write enables read three bits of the replay count) stays the same
+        net. Where the sources are few, every assignment of them is compared."""
+        if self.value(net) != other.value(other_net):
+            return False
+        support = self.support(net)
+        if not other.support(other_net) <= support:
+            return False
+        return exact_same(self, net, other, other_net, support)
 
     def gate(self, net):
         cell, pin = self.netlist.driver[net]
         master = self.netlist.cells[cell]["master"]
         base = re.sub(r"_ASAP7_75t_\w+$", "", master)
         if base.startswith("TIEHI"):
-            return MASK
+            return self.mask
         if base.startswith("TIELO"):
             return 0
         function = self.functions.get(base, {}).get(pin)
         if function is None:
             raise SystemExit("eco_patch: no function for %s/%s" % (master, pin))
         values = {name: self.value(input_net) for name, input_net in self.netlist.cells[cell]["inputs"].items()}
-        return eval(function, {}, values) & MASK
+        return eval(function, {}, values) & self.mask
+
+
+EXACT = {}
+PATCHED = []
+
+
+def exact_view(signatures, support):
+    """The same netlist with each source of the support on its truth-table column."""
+    key = (id(signatures), support)
+    if key not in EXACT:
+        names = sorted(support)
+        size = 1 << len(names)
+        columns = {}
+        for index, name in enumerate(names):
+            block = 1 << index
+            column = 0
+            for start in range(block, size, 2 * block):
+                column |= ((1 << block) - 1) << start
+            columns[name] = column
+        view = Signatures(signatures.netlist, signatures.functions, columns=columns)
+        view.source = signatures
+        # A net driven again takes its patched cone's value.
+        if signatures.overrides:
+            patched = exact_view(PATCHED[0], support)
+            view.overrides = {net: patched.value for net in signatures.overrides}
+        EXACT[key] = view
+    return EXACT[key]
+
+
+def exact_same(first, net, second, other_net, support):
+    if len(support) > EXACT_SOURCES:
+        return True
+    return exact_view(first, support).value(net) == exact_view(second, support).value(other_net)
 
 
 def sequential(master):
@@ -327,6 +379,7 @@ def main():
     patched = Netlist(arguments.patched, directions)
     database_nets = set(line.strip() for line in open(arguments.database_nets) if line.strip())
     patched_values = Signatures(patched, functions)
+    PATCHED.append(patched_values)
 
     def public(netlist):
         return set(net for net in list(netlist.driver) + list(netlist.loads)
@@ -388,7 +441,7 @@ def main():
     by_value = {}
     for net in sorted(release.driver):
         if net in database_nets and net not in downstream and combinational(release, net):
-            by_value.setdefault((release_values.value(net), release_values.support(net)), net)
+            by_value.setdefault((release_values.value(net), release_values.support(net)), []).append(net)
 
     # CHANGED POINTS
     reconnected = []
@@ -439,9 +492,10 @@ def main():
         if net in database_nets and net in release.driver and net in named:
             if not inside_redriven or net not in downstream or net in overrides:
                 return {"net": net}
-        value = (patched_values.value(net), patched_values.support(net))
-        if value in by_value:
-            return {"net": by_value[value]}
+        support = patched_values.support(net)
+        for candidate in by_value.get((patched_values.value(net), support), []):
+            if exact_same(release_values, candidate, patched_values, net, support):
+                return {"net": candidate}
         copy(net, None, inside_redriven)
         return {"new": nets[net]}
 

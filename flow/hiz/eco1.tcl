@@ -117,9 +117,17 @@ proc new_net {name} {
 
 # A net whose only load is a buffer carries its signal on through it, so a
 # new load joins after the buffer and the buffer keeps driving the old wire.
+# An input port's net goes on through its hold and input buffers, so that no
+# port meets logic directly.
 proc through_buffers {net} {
   while 1 {
-    if {[llength [$net getBTerms]] > 0} break
+    set drives_port 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT"} {
+        set drives_port 1
+      }
+    }
+    if {$drives_port} break
     set loads {}
     foreach iterm [$net getITerms] {
       if {![$iterm isOutputSignal]} {
@@ -128,7 +136,7 @@ proc through_buffers {net} {
     }
     if {[llength $loads] != 1} break
     set inst [[lindex $loads 0] getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} break
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
     set net [[$inst findITerm Y] getNet]
   }
   return $net
@@ -673,6 +681,113 @@ foreach name [concat [dict keys $touched] [dict keys $scan_nets]] {
   }
   dict set reroute $name $net
 }
+
+# START WIRES UNDER NEW CELLS
+# The router keeps every fixed wire as it is and does not hold it against a
+# cell placed over it, so a start net with a wire inside a new cell's box, on
+# a layer that the cell's own shapes use (M1, and M2 in the flops), is routed
+# again as well. Sign-off's LVS found such shorts on a first build.
+source flow/scripts/wires.tcl
+proc wire_in_cell {steps box cell_layers} {
+  lassign $box left bottom right top
+  set layers [dict create]
+  set layer ""
+  set last {}
+  foreach step $steps {
+    switch [lindex $step 0] {
+      path {
+        set layer [[lindex $step 1] getName]
+        set last {}
+      }
+      short - vwire {
+        set layer [[lindex $step 2] getName]
+        set last {}
+      }
+      junction {
+        set id [lindex $step 1]
+        set layer [expr {[dict exists $layers $id] ? [dict get $layers $id] : ""}]
+        set last {}
+      }
+      point - point_ext {
+        lassign $step kind id x y
+        if {$last eq ""} {
+          set last [list $x $y]
+        }
+        lassign $last x0 y0
+        if {$layer in $cell_layers && min($x0, $x) <= $right && max($x0, $x) >= $left
+            && min($y0, $y) <= $top && max($y0, $y) >= $bottom} {
+          return 1
+        }
+        dict set layers $id $layer
+        set last [list $x $y]
+      }
+      via - tech_via {
+        set via [lindex $step 2]
+        set bottom_layer [[$via getBottomLayer] getName]
+        set top_layer [[$via getTopLayer] getName]
+        if {($bottom_layer in $cell_layers || $top_layer in $cell_layers) && $last ne ""} {
+          lassign $last x y
+          if {$x >= $left && $x <= $right && $y >= $bottom && $y <= $top} {
+            return 1
+          }
+        }
+        set layer [expr {$layer eq $bottom_layer ? $top_layer : $bottom_layer}]
+      }
+      rect {
+        lassign $step kind x1 y1 x2 y2
+        if {$layer in $cell_layers && $last ne ""} {
+          lassign $last x y
+          if {$x + $x1 <= $right && $x + $x2 >= $left && $y + $y1 <= $top && $y + $y2 >= $bottom} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+set master_layers [dict create]
+set new_boxes {}
+foreach name [dict keys $moving] {
+  set inst [$block findInst $name]
+  set master [$inst getMaster]
+  if {![dict exists $master_layers [$master getName]]} {
+    set layers {}
+    foreach shape [$master getObstructions] {
+      lappend layers [[$shape getTechLayer] getName]
+    }
+    foreach mterm [$master getMTerms] {
+      foreach mpin [$mterm getMPins] {
+        foreach shape [$mpin getGeometry] {
+          lappend layers [[$shape getTechLayer] getName]
+        }
+      }
+    }
+    dict set master_layers [$master getName] [lsort -unique [lsearch -all -inline -regexp $layers {^M[0-9]$}]]
+  }
+  set box [$inst getBBox]
+  lappend new_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax] [dict get $master_layers [$master getName]]]
+}
+set under_new 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [$net isSpecial] || [dict exists $reroute [$net getName]]} continue
+  set steps [wire_steps $wire]
+  set bounds [wire_box $steps]
+  if {$bounds eq ""} continue
+  lassign $bounds wire_left wire_bottom wire_right wire_top
+  foreach box $new_boxes {
+    lassign $box left bottom right top cell_layers
+    if {$wire_left > $right || $wire_right < $left || $wire_bottom > $top || $wire_top < $bottom} continue
+    if {[wire_in_cell $steps [lrange $box 0 3] $cell_layers]} {
+      dict set reroute [$net getName] $net
+      incr under_new
+      break
+    }
+  }
+}
+progress "$under_new start nets with a wire under a new cell routed again"
 
 # CHAIN REPORT
 # Each top chain walked from its scan input buffer to its scan output buffer.
