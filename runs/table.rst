@@ -552,6 +552,33 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0 (incremental global route)
      - 0 (the router's count; 25 after pass 1)
      - 91,455
+   * - `2026-12-24-eco1-drives-and-equivalence`_
+     - hiz_tile
+     - release 1.0 rebuilt on a replaced machine (d12723d), SIGNOFF PASS with --release
+     - +6.4
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 2,704.6
+   * - `2026-12-24-eco1-drives-and-equivalence`_
+     - hiz
+     - release 1.0 rebuilt on a replaced machine (d12723d), SIGNOFF PASS with --release
+     - +10.9
+     - 0
+     - +1.5
+     - n/a
+     - 0
+     - 91,455
+   * - `2026-12-24-eco1-drives-and-equivalence`_
+     - hiz_eco1
+     - ECO 1 first build with drives (d8ea044): 245 cells added, 1,054 nets routed clean, setup missed on two start paths; early sign-off of its layout failed structure, equiv, electrical, lvs and frozen
+     - -7.2 (ECO report; +1.45 after two start-cell swaps)
+     - n/a
+     - +3.08 (ECO report)
+     - 0 (incremental global route)
+     - 0 (the router's count; 26 after pass 1)
+     - 91,455
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -578,3 +605,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-23-release-1.0-rebuilt-0f63f02: 2026-12-23-release-1.0-rebuilt-0f63f02.rst
 .. _2026-12-23-eco-larger-drive-put-back: 2026-12-23-eco-larger-drive-put-back.rst
 .. _2026-12-24-eco1-culling-off: 2026-12-24-eco1-culling-off.rst
+.. _2026-12-24-eco1-drives-and-equivalence: 2026-12-24-eco1-drives-and-equivalence.rst
