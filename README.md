@@ -14,36 +14,34 @@ CULL_OFF, turns culling off.
 ## Status
 
 Release 1.0 is **signed off** at commit 145944d (run record *Release 1.0*): SIGNOFF PASS under
-the release bars for `hiz_tile` and `hiz`, every own check passing, and the hand-off written. On
-this machine, a clean clone of 0f85ede rebuilt both levels, the trimmed post-route ECO stage of
-fc1f44f wrote the same DEF and netlists at both levels, and `signoff run --release` gave SIGNOFF
-PASS again for `hiz_tile` and `hiz` with the release's figures, as did every own check on the top
-(run record *ECO 1: culling off on the released top*).
+the release bars for `hiz_tile` and `hiz`, every own check passing, and the hand-off written. On a
+replaced machine, `make` rebuilt both levels from the committed files at d12723d, and
+`signoff run --release` gave SIGNOFF PASS again for both with the release's figures, as did every
+own check on the top (run record *ECO 1: drives, equivalence and the second build*).
 
 Release 1.1 is release 1.0 with ECO 1 on the top: COMPARE bit 2, CULL_OFF, turns culling off
 (specification, section Culling off). It is **not signed off**. The patch, its bench (twelve runs,
-full line and branch coverage, no surviving mutant) and its CI check are in place, and `make eco1`
-has placed the change on the release's routed top with 195 cells added, 176 removed and none moved.
-Its router then routed the 1,100 touched nets clean without moving any other wire, but the routed
-top missed setup (-64.3 ps) and hold (-202.7 ps) and had 81 slew violations, so the stage failed,
-and ECO 1 has no routed database and no sign-off run yet (run record *ECO 1: culling off on the
-released top*).
+full line and branch coverage, no surviving mutant) and its CI check are in place. The ECO stage
+now sizes and buffers the new cells' nets before routing, and its first build with them routed
+clean with 245 cells added and none moved, but missed setup by 7.2 ps on two start paths. An
+early sign-off run of that layout found an aliased write enable in the netlist compare, two
+loops, three APB ports without their buffers and two LVS shorts under new cells. The stage was
+changed for each, and its second build has no sign-off run yet.
 
 What is open:
 
-- ECO 1's timing after routing (drives for the new cells, and the hold path still to be read),
-  its final files, `signoff run signoff/hiz_eco1.toml --release`, its own checks
-  and the hand-off from the ECO'd top; then `make signoff` of release 1.1 from a clean checkout.
-  Both stand in `signoff/pending`.
+- ECO 1's sign-off (`signoff run signoff/hiz_eco1.toml --release`), its own checks and the
+  hand-off from the ECO'd top; then `make signoff` of release 1.1 from a clean checkout. Both
+  stand in `signoff/pending`.
+- Eight M2 wires of the first ECO build's database were missing from its GDS, over three start
+  flops away from any new cell. Their cause was not found.
 - The top's hold at FF is thin: +1.5 ps at sign-off and +1.3 ps in flat timing over both levels.
   The top's setup rests on the post-route ECO stage's fix by faster flavours (-12.65 ps to
   +9.91 ps).
-- A larger drive in that fix passed the stage in one trial at the top and has not been through
-  sign-off.
 
 `runs/table.rst` lists every run and links its record. Figures below come from the release run of
-145944d and were given again by this session's sign-off runs of `hiz_tile` and `hiz`, unless a
-row names another run. `runs/signoff.csv` holds the figures of the release run.
+145944d and were given again by the sign-off runs of `hiz_tile` and `hiz` on the replaced
+machine, unless a row names another run. `runs/signoff.csv` holds the figures of the release run.
 
 ## Targets and results
 
