@@ -9,8 +9,16 @@ set_propagated_clock [all_clocks]
 source flow/hiz/eco1_figures.tcl
 
 # PARASITICS
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/6_eco.spef
+# Extracted in a session of its own, because the extractor orders every wire
+# again and drops the router's patches, and this session writes the database
+# back after its swaps. A build that extracted here lost them, and
+# sign-off's routing check found 24,340 minimum-area and corner-spacing
+# violations.
+file delete $build/6_eco.spef
+exec openroad -exit -no_init -threads 1 << [join [list \
+  "read_db $::env(ECO1_ROUTED)" \
+  "extract_parasitics -ext_model_file $platform/rcx_patterns.rules" \
+  "write_spef $build/6_eco.spef"] "\n"] >@ stdout 2>@ stderr
 foreach corner {SS FF TT} {
   read_spef -corner $corner $build/6_eco.spef
 }
