@@ -106,3 +106,34 @@ was not found.
 
 With the first two fixes, a trial layout of the patch before routing passed ``structure``,
 ``equiv`` and ``crossings`` in a sign-off run of those checks alone.
+
+Second build (commit b4a67a0)
+-----------------------------
+
+::
+
+   eco_patch: 88 named nets driven again, 1 pins connected again, 4 registers added, 183 cells copied
+   eco1: patch: 187 cells added, 172 removed, 171 start nets touched
+   eco1: drives: 4 start nets with a buffer for far new loads, 191 new nets repaired, 48 buffers added
+   eco1: hold round 1: 2 paths under the margin to 1 endpoints, 1 buffers
+   eco1: 11 start nets with a wire under a new cell routed again
+   eco1: 236 cells added, 0 start cells resized
+   eco1: router pass 1: 24 violations, 579 fixed nets lose their wires, 2082 s
+   eco1_timing: flavours round 1: 2 failing endpoints, 0 new and 2 start cells swapped so far
+   eco1: after setup 3.95 hold 3.19 cells 22217 leakage_uw 24.586 slew_violations 0 capacitance_violations 0, 3730 s
+
+The stage passed, and so did every sign-off check up to routing, equiv, rtl, structure,
+electrical, frozen and gatesim among them, except two. ``lvs`` still found the 8 M2 wires missing
+from the GDS, and ``routing`` found 24,340 minimum-area and corner-spacing violations, 95% of
+them on nets that the stage had not routed. Their wires had lost the router's patches: net
+``_00001_`` had 69 wire steps with three patch rectangles in the start database and in the
+router's database, and 31 steps with none in the stage's output. The timing session had
+extracted the routed database and then written it back with its two flavour swaps, and the
+extractor orders every wire again. Extraction now runs in a session of its own (commit 1bd3096).
+
+The router's database of the second build was kept, so the stage's last two steps ran again
+outside make with the fixed session: the restore step, then the timing session. Net ``_00001_``
+then had the start's 69 steps and the same checksum, and the figures were unchanged (setup +3.95
+ps, hold +3.19 ps, two start cells to a faster flavour). That database replaced the stage's
+output in the build folder, and ``make eco1`` wrote the final files, the GDS and the views from
+it. A whole build of the fixed stage by make has not run.

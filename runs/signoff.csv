@@ -16,6 +16,23 @@ hiz,setup_slack_ns,0.010912
 hiz,synth_cells,13189
 hiz,timed_endpoints,27057
 hiz,wire_length_um,486825
+hiz_eco1,bench_cycles,3463
+hiz_eco1,bench_hit_blocks_per_cycle,1
+hiz_eco1,bench_steady_end_ns,3068
+hiz_eco1,bench_steady_start_ns,1180
+hiz_eco1,cell_area_um2,3562.11
+hiz_eco1,core_area_um2,88702.4
+hiz_eco1,die_area_um2,91455.1
+hiz_eco1,excepted_endpoints,281
+hiz_eco1,exceptions,14
+hiz_eco1,hold_slack_ns,0.001846
+hiz_eco1,max_delays_ns,5.943
+hiz_eco1,period_ns,0.943
+hiz_eco1,power_mw,166.612
+hiz_eco1,setup_slack_ns,0.003948
+hiz_eco1,synth_cells,13228
+hiz_eco1,timed_endpoints,27073
+hiz_eco1,wire_length_um,493212
 hiz_tile,bench_cycles,3463
 hiz_tile,bench_hit_blocks_per_cycle,1
 hiz_tile,bench_steady_end_ns,3068
