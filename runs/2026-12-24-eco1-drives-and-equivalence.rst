@@ -137,3 +137,71 @@ then had the start's 69 steps and the same checksum, and the figures were unchan
 ps, hold +3.19 ps, two start cells to a faster flavour). That database replaced the stage's
 output in the build folder, and ``make eco1`` wrote the final files, the GDS and the views from
 it. A whole build of the fixed stage by make has not run.
+
+Sign-off of the second build
+----------------------------
+
+``signoff run signoff/hiz_eco1.toml --record`` at commit fadb193 (the tool refuses ``--release``
+and ``--record`` in one run, and there was no time for a second run of 50 minutes):
+
+::
+
+   PASS  equiv        6 of 6 items passed
+   PASS  frozen       6 of 6 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  routing      5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        4 of 4 items passed
+   SIGNOFF PASS hiz_eco1: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+The 8 M2 wires missing from the GDS were the same lost patches, and ``lvs`` passes now.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release top (hiz)
+     - ECO'd top (hiz_eco1)
+   * - Setup, worst of both modes at SS (ps)
+     - +10.9
+     - +3.9
+   * - Hold, worst of both modes at FF (ps)
+     - +1.5
+     - +1.8
+   * - Standard cells (ECO report)
+     - 22,153
+     - 22,217
+   * - Wire length (um)
+     - 486,820
+     - 493,212
+   * - Leakage of the standard cells at TT (uW, ECO report)
+     - 24.449
+     - 24.586
+   * - Power at TT, workload (mW)
+     - 166.53
+     - 166.61
+   * - Cells added, removed, resized, moved
+     - 
+     - 236, 172, 2, 0
+   * - Nets rerouted
+     - 
+     - 958
+
+The own checks on this layout:
+
+::
+
+   scan shift: PASS (build/hiz_eco1/7_final.v)            chain 35: 550 flops, chain 39: 105 flops
+   four-state: PASS (500 core and 92 APB cycles checked, 12 results, 33 fills)
+   clock_report: PASS (SS, TT, FF)                         insertion 508.8 ps, skew 85.7 ps at SS
+   flat_timing func SS setup_wns_ps -5.2 at u_counters.tile_counts[43]$_DFF_P_/D
+                                         from g_tile[0].u_tile/out_valid$_SDFF_PN0_/QN
+   flat_timing: FAIL (func SS: setup slack negative)
+   flat_timing: PASS (func FF)                             hold +1.6 ps
+
+Flat timing fails by 5.2 ps on a path from tile 0's ``out_valid`` through the new force into
+the cull counter, which the top's sign-off with the tile's views passes. The release had 8.1 ps
+of flat setup; the force and the two start-cell swaps left too little to cover the difference
+between the tile's view and its flat netlist. The next build needs that margin in the ECO's
+setup fix. Still open: a whole build of the fixed stage by make, the ``--release`` run, the
+hand-off from the ECO'd top and ``make signoff`` of release 1.1 from a clean checkout.

@@ -9,7 +9,7 @@ top level `hiz` carries the cache, the queues and an APB block; the tester tile 
 hardened once and placed eight times. Release 1.1 adds ECO 1 to the top: COMPARE bit 2,
 CULL_OFF, turns culling off.
 
-![Routed top level of release 1.0, tiles as abstracts along the south edge](runs/hiz-routed.png)
+![Routed top level with ECO 1, tiles as abstracts along the south edge](runs/hiz_eco1-routed.png)
 
 ## Status
 
@@ -20,24 +20,28 @@ replaced machine, `make` rebuilt both levels from the committed files at d12723d
 own check on the top (run record *ECO 1: drives, equivalence and the second build*).
 
 Release 1.1 is release 1.0 with ECO 1 on the top: COMPARE bit 2, CULL_OFF, turns culling off
-(specification, section Culling off). It is **not signed off**. The patch, its bench (twelve runs,
-full line and branch coverage, no surviving mutant) and its CI check are in place. The ECO stage
-now sizes and buffers the new cells' nets before routing, and its first build with them routed
-clean with 245 cells added and none moved, but missed setup by 7.2 ps on two start paths. An
-early sign-off run of that layout found an aliased write enable in the netlist compare, two
-loops, three APB ports without their buffers and two LVS shorts under new cells. The stage was
-changed for each, and its second build has no sign-off run yet.
+(specification, section Culling off). It is **not yet released**. At commit fadb193, `signoff
+run signoff/hiz_eco1.toml --record` gave SIGNOFF PASS for `hiz_eco1` (30 checks; setup +3.9 ps,
+hold +1.8 ps, 166.61 mW; 236 cells added, 172 removed, 2 resized, none moved, 958 nets
+rerouted). On that layout the scan shift of every chain (chain 35 with 550 flops, chain 39 with
+105), the four-state simulation of the patched RTL and the clock report (insertion 508.8 ps, skew
+85.7 ps at SS) passed, and flat timing failed at func SS (below). That database comes from the second build
+of the ECO stage, whose last two steps, the restore of the fixed wires and the timing session,
+ran again outside make after a fault in the timing session had dropped the router's patches
+(run record *ECO 1: drives, equivalence and the second build*).
 
 What is open:
 
-- ECO 1's sign-off (`signoff run signoff/hiz_eco1.toml --release`), its own checks and the
-  hand-off from the ECO'd top; then `make signoff` of release 1.1 from a clean checkout. Both
+- A whole build of the fixed ECO stage by make, `signoff run signoff/hiz_eco1.toml --release`,
+  the hand-off from the ECO'd top, and `make signoff` of release 1.1 from a clean checkout. They
   stand in `signoff/pending`.
-- Eight M2 wires of the first ECO build's database were missing from its GDS, over three start
-  flops away from any new cell. Their cause was not found.
-- The top's hold at FF is thin: +1.5 ps at sign-off and +1.3 ps in flat timing over both levels.
-  The top's setup rests on the post-route ECO stage's fix by faster flavours (-12.65 ps to
-  +9.91 ps).
+- Flat timing over both levels on the ECO'd top misses setup at func SS by 5.2 ps, on a path
+  from tile 0's `out_valid` through the new force into the cull counter, which the top's
+  sign-off with the tile's views passes at +3.9 ps. Hold there passes at FF (+1.6 ps). It is a
+  row in `signoff/pending`.
+- The top's hold at FF is thin: +1.5 ps at sign-off for the release and +1.8 ps for the ECO'd
+  top. The release's setup rests on the post-route ECO stage's fix by faster flavours (-12.65 ps
+  to +9.91 ps); the ECO'd top's setup (+3.9 ps) also on two start cells made faster after routing.
 
 `runs/table.rst` lists every run and links its record. Figures below come from the release run of
 145944d and were given again by the sign-off runs of `hiz_tile` and `hiz` on the replaced
@@ -49,6 +53,7 @@ machine, unless a row names another run. `runs/signoff.csv` holds the figures of
 |---|---|---|---|
 | Core clock, tile | 943 ps at SS, setup and hold met at SS and FF | setup +6.4 ps (SS), hold +9.3 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
 | Core clock, top | 943 ps at SS, setup and hold met at SS and FF | setup +10.9 ps (SS), hold +1.5 ps (FF), met in both modes at every corner, SIGNOFF PASS | sign-off, *Release 1.0* |
+| Core clock, top with ECO 1 | as above | setup +3.9 ps (SS), hold +1.8 ps (FF), met in both modes at every corner, SIGNOFF PASS in a recording run at fadb193 | sign-off, *ECO 1: drives, equivalence and the second build* |
 | Clock slew | at most 60 ps at TT at every register clock pin (sign-off) | met at both levels; top at most 40.1 ps | sign-off `clocks` |
 | Throughput on hits | 1 block per cycle | 1.0 (0.5 at nine evaluators) | bench `workload`; *Nine evaluators* |
 | Hit latency | at most 12 cycles | 10 cycles by the pipeline; the bound is asserted in every bench run | specification, section Lookup pipeline; bench |
