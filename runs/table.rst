@@ -579,6 +579,15 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0 (incremental global route)
      - 0 (the router's count; 26 after pass 1)
      - 91,455
+   * - `2026-12-24-eco1-drives-and-equivalence`_
+     - hiz_eco1
+     - ECO 1 second build (b4a67a0), restore and timing session run again with 1bd3096; SIGNOFF PASS in a recording run (not --release); flat timing -5.2 ps at func SS
+     - +3.9
+     - 0
+     - +1.8
+     - 0 (incremental global route)
+     - 0 (the router's count; 24 after pass 1)
+     - 91,455
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
