@@ -198,6 +198,8 @@ The own checks on this layout:
                                          from g_tile[0].u_tile/out_valid$_SDFF_PN0_/QN
    flat_timing: FAIL (func SS: setup slack negative)
    flat_timing: PASS (func FF)                             hold +1.6 ps
+   flat_timing: PASS (shift SS), PASS (shift FF)
+   vt_report: PASS (hiz)                                   SLVT 3.34%, LVT 26.70%, RVT 69.96%
 
 Flat timing fails by 5.2 ps on a path from tile 0's ``out_valid`` through the new force into
 the cull counter, which the top's sign-off with the tile's views passes. The release had 8.1 ps
