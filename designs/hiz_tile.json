@@ -53,7 +53,8 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=config",
-      "+test=counters"
+      "+test=counters",
+      "+test=resend_reads"
     ]
   },
   "spec": "doc/specification.rst",

@@ -131,18 +131,23 @@ module hiz_apb_regs
   assign error = command_refused | counter_refused | bad_access;
 
   // REQUEST LAUNCH
+  // A due resend rides in the request of any access launched with it, so that it never waits
+  // behind a request from software and the access keeps its own wait states.
+  logic resend_due;
   logic launch_write;
   logic launch_invalidate;
   logic launch_snapshot;
   logic launch_resend;
   logic launch;
+  logic launch_config;
 
+  assign resend_due = ~core_reset_sync & (config_dirty | config_needed_sync);
   assign launch_write = config_done & ~core_reset_sync;
   assign launch_invalidate = command_done & apb_wdata[0];
   assign launch_snapshot = counter_read & ~core_reset_sync & handshake_idle;
-  assign launch_resend = handshake_idle & ~core_reset_sync & (config_dirty | config_needed_sync)
-                         & ~launch_write & ~launch_invalidate & ~launch_snapshot;
+  assign launch_resend = handshake_idle & resend_due;
   assign launch = launch_write | launch_invalidate | launch_snapshot | launch_resend;
+  assign launch_config = launch_write | launch_resend;
 
   logic [1:0]                   compare_next;
   logic [CLEAR_DEPTH_WIDTH-1:0] clear_depth_next;
@@ -162,7 +167,7 @@ module hiz_apb_regs
         request <= 1'b0;
       end
 
-      if (launch_write | launch_resend) begin
+      if (launch_config) begin
         config_dirty <= 1'b0;
       end else if (config_done) begin
         config_dirty <= 1'b1;
@@ -182,7 +187,7 @@ module hiz_apb_regs
   );
 
   always_ff @(posedge word_clk) begin
-    request_config <= launch_write | launch_resend;
+    request_config <= launch_config;
     request_invalidate <= launch_invalidate;
     request_snapshot <= launch_snapshot;
     request_select <= apb_addr[3:2];

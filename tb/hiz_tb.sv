@@ -113,6 +113,13 @@ module hiz_tb;
   localparam real RESEND_NS = 100.0;        // a resend after a reset is over
   localparam int HANDSHAKE_IDLE_CYCLES = 8;
   localparam real APB_FIRST_FALL_NS = 3.871;
+  localparam int READY_MARGIN = 40;         // the resend lands some 25 cycles after the rise, so the walk ends last
+  localparam int DEFAULTS_TAKEN_CYCLES = 20;  // clk_apb: edge 3 to run, one counter read ahead, 8 idle cycles
+  localparam int COUNTER_BUSY_WAITS = 10;
+  localparam int WRITE_BUSY_WAITS = 6;
+  localparam int HELD_WRITE_WAITS = 3;
+  localparam real RESET_STATE_NS = 50.0;    // reset state seen, a request left open dropped, state seen clear
+  localparam real FALL_END_NS = 35.0;       // an access that meets the fall ends behind STATUS bit 0
 
   // TYPES
 
@@ -241,6 +248,22 @@ module hiz_tb;
   longint apb_fall_edge = 0;
   longint apb_rise_edge = -1000000;
   longint last_progress_edge = 0;
+
+  // counter reads back to back
+  bit      reads_on = 1'b0;
+  bit      reader_running = 1'b0;
+  bit      reads_paused = 1'b0;
+  bit      reads_mixed = 1'b0;
+  int      config_writes_left = 0;
+  bit      status_due = 1'b0;
+  string   status_what = "";
+  int      apb_reset_due = 0;           // clk_apb cycles of a reset the reader applies
+  longint  apb_rise_core_edge = -1000000;
+  longint  invalidate_edge = -1000000;
+  realtime resend_measured = 0.0;       // latest reset whose first handshake access has been seen
+  int      resend_read_waits = -1;
+  int      counter_read_waits = -1;
+  int      counter_reads_done = 0;
 
   // traffic generator
   logic [ADDR_WIDTH-1:0] pool[$];
@@ -1310,6 +1333,240 @@ module hiz_tb;
     shadow_enabled = 1'b1;
   endtask
 
+  // BACK-TO-BACK COUNTER READS
+
+  // An access that meets a core reset may end with apb_slverr high once STATUS bit 0 is up. The
+  // reset state shows until four clk_apb cycles after the rise, or until a request left open over
+  // a short reset has been dropped and the core has seen it low.
+  function automatic bit reset_met(realtime start, realtime finish);
+    realtime ends;
+    ends = core_rise_time + RESET_SEEN_NS;
+    if (ends < core_fall_time + RESET_STATE_NS)
+      ends = core_fall_time + RESET_STATE_NS;
+    return finish > core_fall_time && (!rst_core_n || start < ends);
+  endfunction
+
+  // Wait states of every access in the stream against the interface note's table
+  function automatic void check_stream(bit write, logic [APB_ADDR_WIDTH-1:0] addr, logic [APB_DATA_WIDTH-1:0] read_data,
+                                       bit error, int waits, realtime start);
+    realtime finish;
+    bit config_write;
+    bit fall_met;
+    int held;
+    int limit;
+    string access;
+    finish = $realtime - APB_PERIOD_NS / 2.0;
+    config_write = write && addr != REG_COMMAND;
+    fall_met = start < core_fall_time + RESET_SEEN_NS && finish > core_fall_time;
+
+    // apb_ready is low up to edge 3 after rst_apb_n rises
+    held = (start < apb_rise_time + RESET_SYNC_EDGES * APB_PERIOD_NS) ? RESET_SYNC_EDGES : 0;
+    limit = held + (write ? WRITE_BUSY_WAITS : COUNTER_BUSY_WAITS);
+    access = $sformatf("%s of %03h started at %0.3f ns", write ? "write" : "counter read", addr, start);
+
+    if (error && (config_write || !reset_met(start, finish)))
+      fail($sformatf("%s ended with apb_slverr high away from a core reset", access));
+    if (error && !write && read_data != 0)
+      fail($sformatf("%s failed with data %08h, expected 0", access, read_data));
+    if (fall_met) begin
+      if (waits > limit && finish > core_fall_time + FALL_END_NS)
+        fail($sformatf("%s took %0d wait states over the core reset and ended %0.3f ns after the fall", access, waits,
+                       finish - core_fall_time));
+    end else if (error) begin
+      if (waits > held)
+        fail($sformatf("%s with the core in reset took %0d wait states, expected none", access, waits - held));
+    end else if (config_write && !rst_core_n && start - core_fall_time >= RESET_SEEN_NS) begin
+      if (waits > held + HELD_WRITE_WAITS)
+        fail($sformatf("%s during a core reset took %0d wait states, expected at most %0d", access, waits - held, HELD_WRITE_WAITS));
+    end else if (waits > limit) begin
+      fail($sformatf("%s took %0d wait states, expected at most %0d", access, waits, limit));
+    end
+  endfunction
+
+  // The first access after a reset that uses the handshake meets the resend, or the defaults
+  // after an APB reset.
+  function automatic bit first_after_reset(realtime start);
+    realtime rise;
+    rise = (core_rise_time > apb_rise_time) ? core_rise_time : apb_rise_time;
+    if (start < rise || rise <= resend_measured)
+      return 1'b0;
+    resend_measured = rise;
+    return 1'b1;
+  endfunction
+
+  task automatic counter_read(logic [APB_ADDR_WIDTH-1:0] addr);
+    logic [APB_DATA_WIDTH-1:0] data;
+    realtime start;
+    bit error;
+    int waits;
+    start = $realtime;
+    apb_access(1'b0, addr, '0, data, error, waits);
+    check_stream(1'b0, addr, data, error, waits, start);
+    if (!error) begin
+      counter_reads_done++;
+      if (waits > counter_read_waits)
+        counter_read_waits = waits;
+      if (first_after_reset(start) && waits > resend_read_waits)
+        resend_read_waits = waits;
+    end
+  endtask
+
+  task automatic stream_write();
+    logic [APB_ADDR_WIDTH-1:0] addr;
+    logic [APB_DATA_WIDTH-1:0] data;
+    logic [APB_DATA_WIDTH-1:0] unused;
+    realtime start;
+    bit error;
+    int waits;
+    int epoch;
+    epoch = -1;
+    if (config_writes_left == 0 || chance(40)) begin
+      addr = REG_COMMAND;
+      data = 32'h1;
+      clear_shadow(1'b0);
+    end else if (chance(50)) begin
+      addr = REG_COMPARE;
+      data = {30'd0, 2'(next_random(rng))};
+      apb_compare = data[1:0];
+    end else begin
+      addr = REG_CLEAR_DEPTH;
+      data = {8'd0, 24'(next_random(rng))};
+      apb_clear_depth = data[CLEAR_DEPTH_WIDTH-1:0];
+    end
+    if (addr != REG_COMMAND) begin
+      config_writes_left--;
+      add_epoch(apb_compare, apb_clear_depth);
+      epoch = epochs.size() - 1;
+    end
+    start = $realtime;
+    apb_access(1'b1, addr, data, unused, error, waits);
+    check_stream(1'b1, addr, unused, error, waits, start);
+    if (epoch >= 0 && epochs[epoch].settled > $realtime + SEND_BOUND_NS)
+      epochs[epoch].settled = $realtime + SEND_BOUND_NS;
+    if (!error) begin
+      void'(first_after_reset(start));
+      if (addr == REG_COMMAND)
+        invalidate_edge = edge_count;
+    end
+  endtask
+
+  // The reader releases the pin at a falling edge and starts the next read there, so its setup
+  // phase is the first clk_apb cycle after the rise.
+  task automatic apb_reset_now(int cycles);
+    rst_apb_n = 1'b0;
+    apb_fall_edge = apb_edge_count;
+    apb_compare = DEFAULT_COMPARE;
+    apb_clear_depth = DEFAULT_CLEAR_DEPTH;
+    add_epoch(apb_compare, apb_clear_depth);
+    repeat (cycles) @(negedge clk_apb);
+    rst_apb_n = 1'b1;
+    apb_rise_edge = apb_edge_count;
+    apb_rise_time = $realtime;
+    apb_rise_core_edge = edge_count;
+    epochs[epochs.size() - 1].settled = $realtime + DEFAULTS_TAKEN_CYCLES * APB_PERIOD_NS;
+  endtask
+
+  task automatic status_check();
+    logic [APB_DATA_WIDTH-1:0] data;
+    apb_read(REG_STATUS, data, 1'b0);
+    if (data[1:0] != 2'b00)
+      fail($sformatf("%s: STATUS %08h with blk_ready high, the core still in reset or waiting for its configuration",
+                     status_what, data));
+  endtask
+
+  // Each setup phase starts in the clk_apb cycle after the edge at which the access before it
+  // completed. STATUS reads, APB resets and writes go in between on request.
+  task automatic counter_reads();
+    logic [APB_ADDR_WIDTH-1:0] counters [3];
+    counters = '{REG_HIT_COUNT, REG_MISS_COUNT, REG_CULL_COUNT};
+    reader_running = 1'b1;
+    apb_align();
+    while (reads_on) begin
+      if (status_due) begin
+        status_check();
+        status_due = 1'b0;
+      end else if (apb_reset_due > 0) begin
+        apb_reset_now(apb_reset_due);
+        apb_reset_due = 0;
+      end else if (reads_paused) begin
+        @(negedge clk_apb);
+      end else if (reads_mixed && chance(50)) begin
+        stream_write();
+      end else begin
+        counter_read(counters[random_range(0, 2)]);
+      end
+    end
+    reader_running = 1'b0;
+  endtask
+
+  task automatic start_reads();
+    reads_on = 1'b1;
+    fork
+      counter_reads();
+    join_none
+    while (!reader_running)
+      @(negedge clk_core);
+  endtask
+
+  task automatic stop_reads();
+    reads_on = 1'b0;
+    while (reader_running)
+      @(negedge clk_core);
+  endtask
+
+  // STATUS bit 1 clears at most three clk_apb cycles after the core takes the configuration
+  task automatic reader_status(string what);
+    repeat (RESET_SYNC_EDGES + 1) @(negedge clk_apb);
+    status_what = what;
+    status_due = 1'b1;
+    while (status_due)
+      @(negedge clk_core);
+  endtask
+
+  // blk_ready must rise once the walk after the reset, or after the last invalidation, has ended.
+  // The configuration has gone over long before, whatever the reads do.
+  task automatic expect_ready(string what);
+    longint walk_end;
+    longint deadline;
+    longint defaults_edge;
+    walk_end = core_rise_edge + READY_AFTER_RESET;
+    if (invalidate_edge + READY_AFTER_RESET > walk_end)
+      walk_end = invalidate_edge + READY_AFTER_RESET;
+    deadline = walk_end + READY_MARGIN;
+    defaults_edge = apb_rise_core_edge + longint'($ceil(DEFAULTS_TAKEN_CYCLES * APB_PERIOD_NS / core_period_ns));
+    if (defaults_edge + READY_MARGIN > deadline)
+      deadline = defaults_edge + READY_MARGIN;
+    while (!blk_ready && edge_count <= deadline)
+      @(negedge clk_core);
+    if (!blk_ready) begin
+      fail($sformatf("%s: blk_ready still low %0d cycles after the core reset rose and %0d after the walk ended, with counter reads back to back",
+                     what, edge_count - core_rise_edge, edge_count - walk_end));
+
+      // let the handshake go idle, so that the next case starts clean
+      reads_paused = 1'b1;
+      wait_core_ready();
+      reads_paused = 1'b0;
+    end
+  endtask
+
+  // Both resets low together, then released in the order that the lengths give
+  task automatic power_up(int core_cycles, int apb_cycles, string what);
+    apb_reset_due = apb_cycles;
+    while (rst_apb_n)
+      @(negedge clk_core);
+    core_reset(core_cycles);
+    while (!rst_apb_n)
+      @(negedge clk_core);
+    expect_ready(what);
+    reader_status(what);
+  endtask
+
+  task automatic offer_pool(int blocks);
+    for (int position = 0; position < blocks; position++)
+      enqueue(pool[position % pool.size()], 8'hFF);
+    wait_drained();
+  endtask
+
   // RUNS
 
   task automatic run_workload();
@@ -2137,6 +2394,99 @@ module hiz_tb;
     check_counters();
   endtask
 
+  task automatic run_resend_reads();
+    int lengths[$];
+    int unsigned accepted;
+    realtime defaults_due;
+    make_pool(16, 1'b1);
+    res_ready_percent = 100;
+    fill_latency_min = 2;
+    fill_latency_max = 12;
+    set_config(COMPARE_GEQUAL, 24'h123456);
+    settle();
+    resend_measured = $realtime;
+    start_reads();
+
+    // power-up in both orders, reads from the first cycle after rst_apb_n rises
+    power_up(40, 30, "power-up, rst_core_n released first");
+    offer_pool(8);
+    power_up(150, 6, "power-up, rst_apb_n released first");
+    offer_pool(8);
+
+    // core resets of several lengths and phases with the unit idle
+    stop_reads();
+    set_config(COMPARE_GREATER, 24'h400000);
+    settle();
+    start_reads();
+    lengths = '{2, 3, 5, 9, 17, 41};
+    repeat (3)
+      lengths.push_back(random_range(2, 41));
+    foreach (lengths[position]) begin
+      wait_cycles(random_range(0, 9));
+      core_reset(lengths[position]);
+      expect_ready($sformatf("idle unit, core reset of %0d cycles", lengths[position]));
+      reader_status($sformatf("idle unit, core reset of %0d cycles", lengths[position]));
+      offer_pool(4);
+    end
+
+    // the same with hit traffic
+    offer_pool(pool.size());
+    traffic_depth = 8;
+    traffic_on = 1'b1;
+    foreach (lengths[position]) begin
+      wait_cycles(random_range(60, 120));
+      core_reset(lengths[position]);
+      accepted = accept_sequence;
+      expect_ready($sformatf("hit traffic, core reset of %0d cycles", lengths[position]));
+      reader_status($sformatf("hit traffic, core reset of %0d cycles", lengths[position]));
+      wait_cycles(100);
+      if (accept_sequence == accepted)
+        fail($sformatf("no block accepted after a core reset of %0d cycles", lengths[position]));
+    end
+    wait_drained();
+
+    // writes of COMPARE, CLEAR_DEPTH and COMMAND among the reads, around short core resets
+    config_writes_left = 24;
+    repeat (4) begin
+      reads_mixed = 1'b1;
+      wait_cycles(random_range(100, 200));
+      core_reset(random_range(2, 9));
+      wait_cycles(random_range(100, 200));
+      reads_mixed = 1'b0;
+      repeat (2 * COUNTER_BUSY_WAITS) @(negedge clk_apb);
+      expect_ready("writes among the reads");
+      reader_status("writes among the reads");
+    end
+    stop_reads();
+    settle();
+    offer_pool(8);
+    start_reads();
+
+    // an APB reset alone with hit traffic; the defaults must be taken within the bound
+    offer_pool(pool.size());
+    traffic_on = 1'b1;
+    wait_cycles(150);
+    apb_reset_due = 6;
+    while (rst_apb_n)
+      @(negedge clk_core);
+    while (!rst_apb_n)
+      @(negedge clk_core);
+    defaults_due = $realtime + DEFAULTS_TAKEN_CYCLES * APB_PERIOD_NS;
+    while ($realtime < defaults_due)
+      @(negedge clk_core);
+    accepted = accept_sequence;
+    wait_cycles(400);
+    if (accept_sequence == accepted)
+      fail("no block accepted after the defaults were due");
+    stop_reads();
+    wait_drained();
+
+    if (resend_read_waits < 0)
+      fail("no counter read met a due resend");
+    $display("resend_reads: max counter read wait states %0d", resend_read_waits);
+    $display("resend_reads: %0d counter reads, at most %0d wait states", counter_reads_done, counter_read_waits);
+  endtask
+
   // MAIN SEQUENCE
 
   initial begin
@@ -2176,6 +2526,7 @@ module hiz_tb;
       "apb_reset": run_apb_reset();
       "config": run_config();
       "counters": run_counters();
+      "resend_reads": run_resend_reads();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
