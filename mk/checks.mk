@@ -49,8 +49,9 @@ check-four-state-bad-%:
 # VT MIX
 # ============================================================================
 
-# VT_ENFORCE=1 fails a level that misses the specification's shares.
-VT_ENFORCE ?= 0
+# A level that misses the specification's shares fails the check. VT_ENFORCE=0
+# only records the shares, for reading them while timing closes.
+VT_ENFORCE ?= 1
 VT_DB_hiz_tile ?= build/hiz_tile/7_final.odb
 VT_DB_hiz ?= build/hiz/7_final.odb
 VT_LOGS ?= $(CHECKS)/vt
@@ -68,11 +69,11 @@ check-vt-bad:
 	  'write_db $(CHECK_FAULT_VT)/hiz_tile.odb' > $(CHECK_FAULT_VT)/fault.tcl
 	@$(CHECK_OPENROAD) $(CHECK_FAULT_VT)/fault.tcl > $(CHECK_FAULT_VT)/fault.log 2>&1 \
 	  || { tail -n 20 $(CHECK_FAULT_VT)/fault.log; exit 1; }
-	@if VT_LEVEL=hiz_tile VT_DB=$(CHECK_FAULT_VT)/hiz_tile.odb VT_ENFORCE=1 $(CHECK_OPENROAD) scripts/vt_report.tcl \
-	  > $(CHECK_FAULT_VT)/check.log 2>&1; then echo "vt_report passed an all-SLVT tile"; exit 1; fi
-	@grep "slvt_share_pct .* missed" $(CHECK_FAULT_VT)/check.log
-	@grep "rvt_share_pct .* missed" $(CHECK_FAULT_VT)/check.log
-	@echo "vt_report rejects an all-SLVT tile"
+	@if $(MAKE) --no-print-directory -f $(CHECK_MAKEFILE) check-vt-hiz_tile VT_DB_hiz_tile=$(CHECK_FAULT_VT)/hiz_tile.odb \
+	  VT_LOGS=$(CHECK_FAULT_VT) > $(CHECK_FAULT_VT)/make.log 2>&1; then echo "check-vt passed an all-SLVT tile"; exit 1; fi
+	@grep "slvt_share_pct .* missed" $(CHECK_FAULT_VT)/vt_hiz_tile.log
+	@grep "rvt_share_pct .* missed" $(CHECK_FAULT_VT)/vt_hiz_tile.log
+	@echo "check-vt rejects an all-SLVT tile"
 
 # ============================================================================
 # CLOCK TREE AND FLAT TIMING OVER BOTH LEVELS
