@@ -509,14 +509,13 @@ top-signoff: $(TOP)/7_final.gds $(TILE)/views/hiz_tile_tt.lib
 	signoff run signoff/hiz.toml $(SIGNOFF_FLAGS)
 
 # WHOLE SIGN-OFF
-# Both levels and ECO 1 on the top are built to GDS and their views first,
-# then each is signed off, tile first, the project's own checks run on the
-# routed netlists of the release's top and of the ECO'd top, and the hand-off
-# folder is written last, from the ECO'd top. Each step runs even when an
-# earlier one fails, every failure is listed at the end, and the target fails
-# if any step did.
-SIGNOFF_STEPS := tile top eco1 tile-signoff top-signoff eco1-signoff top-scan-shift top-scan-shift-broken \
-  check-four-state check-vt check-clocks check-flat-timing eco1-checks handoff
+# Both levels are built to GDS and their views first, then each is signed
+# off, tile first, the project's own checks run on the routed netlists, and
+# the hand-off folder is written last. Each step runs even when an earlier one
+# fails, every failure is listed at the end, and the target fails if any step
+# did.
+SIGNOFF_STEPS := tile top tile-signoff top-signoff top-scan-shift top-scan-shift-broken \
+  check-four-state check-vt check-clocks check-flat-timing handoff
 
 .PHONY: signoff
 signoff:
@@ -558,12 +557,11 @@ clean-top:
 
 include mk/checks.mk
 include mk/scan_shift.mk
-include mk/eco1.mk
 include mk/handoff.mk
 
 SIGNOFF_OUT := build/signoff
 
-.PHONY: model function function-tile function-top evaluators-9 ci-function ci-top ci-checks ci-eco1
+.PHONY: model function function-tile function-top evaluators-9 ci-function ci-top ci-checks
 
 # The replay protocol's Murphi models run outside CI.
 model:
@@ -601,7 +599,7 @@ evaluators-9: $(TILE_E9)/synth_stat.txt
 # CONTINUOUS INTEGRATION
 # The top's early run reads its synthesized netlist, with the tile's committed
 # views standing in for the tile, so that CI needs no routed tile.
-ci: ci-function ci-top ci-checks ci-eco1
+ci: ci-function ci-top ci-checks
 
 ci-function: function
 
@@ -610,10 +608,6 @@ ci-top:
 	signoff run signoff/hiz.toml -D tile_views=views --early build/hiz_ci/1_synth.v
 
 ci-checks: check-four-state check-four-state-bad
-
-# ECO 1's bench on the patched copy
-ci-eco1: eco1-source
-	signoff run signoff/hiz_eco1.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_hiz_eco1
 
 # COMMITTED TILE VIEWS
 # The tile's abstract and timing views are kept under views/ for hand-off, and

@@ -3,12 +3,12 @@
 # ============================================================================
 
 HANDOFF := build/handoff
-HANDOFF_TOP_VIEWS ?= $(ECO1)/views
+HANDOFF_TOP_VIEWS ?= $(TOP)/views
 HANDOFF_TILE_VIEWS ?= $(TILE)/views
 HANDOFF_ECO_hiz ?= $(TOP)/reports/6_eco.txt
-HANDOFF_TOP_DB ?= $(ECO1)/7_final.odb
-HANDOFF_TOP_CHAINS ?= $(ECO1)/reports/scan_chains.txt
-HANDOFF_CONTENT ?= release 1.1: release 1.0 with ECO 1 (culling off, COMPARE bit 2) on the top
+HANDOFF_TOP_DB ?= $(TOP)/7_final.odb
+HANDOFF_TOP_CHAINS ?= $(TOP)/reports/scan_chains.txt
+HANDOFF_CONTENT ?= release 1.0.1: release 1.0 with the resend after a reset raised ahead of software's requests
 HANDOFF_ECO_hiz_tile ?= $(TILE)/reports/6_eco.txt
 HANDOFF_CHECKS ?= $(CHECKS)/handoff
 HANDOFF_PYTHON ?= $(or $(PYTHON_EXE),python3)
@@ -46,7 +46,7 @@ HANDOFF_COPIES := \
 # HAND-OFF FOLDER
 # The flow's own rules bring every view up to date first. The folder is then
 # written afresh from them, so that nothing of an earlier hand-off is left.
-handoff: $(ECO1_VIEW_FILES) $(TILE_VIEW_FILES) $(TILE)/7_final.odb
+handoff: $(TOP_VIEW_FILES) $(TOP)/views/hiz_tt.lib $(TILE_VIEW_FILES) $(TILE)/7_final.odb
 	@$(MAKE) --no-print-directory handoff-files
 
 handoff-files:
