@@ -214,7 +214,8 @@ For each missed block the unit asks for the record of every covered tile, not on
 ones, lowest tile first, and no other block's requests come in between. ``miss_addr`` is the
 block address followed by the tile index. The memory side must keep these rules:
 
-- return exactly one fill for each request, in request order, after any delay;
+- return exactly one fill for each request, in request order, after any delay. A fill may be
+  offered from the cycle in which its request is offered, and both can be taken at one edge;
 - never make a fill wait for a later request to be taken, since the unit may not offer another
   request until that fill has arrived;
 - send the record in the cache's layout (specification, section Plane cache). Bits 255:238 are not

@@ -44,9 +44,10 @@ fill_data         in     256    the record, laid out as in the specification. Bi
                                 the request
 ================  =====  =====  ==============================================================
 
-The memory side returns exactly one fill for each request, in request order, after any delay. It
-may hold back miss requests (``miss_ready`` low) while fills are outstanding, but must not make a
-fill wait for a later request to be taken. After a core reset it returns no fill for a request
+The memory side returns exactly one fill for each request, in request order, after any delay. A
+fill may be offered from the cycle in which its request is offered, and both can be taken at one
+edge. It may hold back miss requests (``miss_ready`` low) in any cycle, but must not make a fill
+wait for a later request to be taken. After a core reset it returns no fill for a request
 made before the reset, which includes a request taken at any of the first three edges of
 ``clk_core`` after ``rst_core_n`` falls (specification, section Resets).
 
@@ -78,7 +79,7 @@ Registers
 Offset    Name          Access  Fields                                                    Reset
 ========  ============  ======  ========================================================  ==========
 0x000     COMPARE       RW      1:0 compare function (0 LESS, 1 LEQUAL, 2 GREATER,        0
-                                3 GEQUAL); 2 CULL_OFF, culling off
+                                3 GEQUAL)
 0x004     CLEAR_DEPTH   RW      23:0 clear depth, unorm24                                 0xFFFFFF
 0x008     COMMAND       W       0 invalidate the plane cache                              0
 0x00C     STATUS        R       0 core in reset; 1 core waits for its configuration;      --
@@ -89,16 +90,20 @@ Offset    Name          Access  Fields                                          
 0x018     CULL_COUNT    R       31:0 reject codes in results                              0
 ========  ============  ======  ========================================================  ==========
 
-Unused bits read as 0 and are ignored on write. COMPARE bit 2 came with ECO 1 and was an unused bit
-in release 1.0, so software written for release 1.0 must write it as 0. COMMAND reads as 0. An access to any other offset,
-and a write to STATUS or a counter, completes with ``apb_slverr`` high, read data 0 and no effect.
+Unused bits read as 0 and are ignored on write. COMPARE bit 2 must be written as 0, because ECO 1
+makes it CULL_OFF (specification, section ECO 1: culling off). COMMAND reads as 0. An access to
+any other offset, and a write to STATUS or a counter, completes with ``apb_slverr`` high, read data
+0 and no effect.
 
 A write to COMPARE or CLEAR_DEPTH updates the register at once and sends the whole configuration
 to the core. A write to COMMAND with bit 0 set sends the invalidation, and a write of 0 does
 nothing. A counter read asks the core for a snapshot and returns it. Each of these uses the one
 handshake to the core, and an access that finds it busy is held with ``apb_ready`` low until the
-earlier request has been acknowledged and the handshake is idle again. The handshake is idle 8
-``clk_apb`` cycles after the last access that used it, unless a resend after a reset is under way.
+earlier request has been acknowledged and the handshake is idle again. An access finds the
+handshake idle when its setup phase starts 8 or more ``clk_apb`` cycles after the edge that ended
+the last access that used it, unless a resend after a reset is under way. After a reset the
+resend, or the defaults after an APB reset, goes with the first request that an access raises, or
+alone if no access raises one first, so it never holds an access back beyond the figures below.
 
 At the specified clock periods the accesses take these numbers of wait states:
 
@@ -119,7 +124,9 @@ While STATUS bit 0 is set, a counter read or a COMMAND write completes at once w
 wait states and is sent when the core leaves reset. A counter read that was waiting when bit 0
 rose also completes with ``apb_slverr`` high. A counter read returns the value that the counter
 held in one core cycle between the end of its setup phase and its completion. Counters show an
-event four core cycles after it.
+event four core cycles after it. A tile lookup is counted in the cycle in which its block is in
+the miss register (cycle 4 in the specification's section Lookup pipeline), and a reject code in
+the cycle in which its result is in the result stage (cycle 9, 10 at EVALUATORS = 9).
 
 The STATUS bits follow the core through synchronizers:
 
@@ -135,13 +142,6 @@ Bit    Set
        bit 0, until the core has applied it and the walk has ended, after an APB reset
        until the defaults are applied, and while the walk after a core reset runs
 =====  ===============================================================================
-
-CULL_OFF is part of the configuration and travels and applies with the compare function. While it
-applies, every quad of a covered tile gets the ambiguous code and the quads of uncovered tiles keep
-the uncovered code. The cache, misses, fills, replays, result order, latency and the hit and miss
-counters are the same as with culling on. CULL_COUNT still counts reject codes as results enter the
-result queue, so it stands still from four core cycles after the edge at which CULL_OFF applies,
-and results that were queued before that edge keep their codes.
 
 Once STATUS reads 0 after a write, the change is in effect for every block accepted from then on.
 A change takes effect at one edge with no block in flight, so every block accepted before it sees

@@ -80,19 +80,6 @@ Code    Name         Meaning
 3       uncovered    the tile's bit in ``blk_mask`` is clear
 ======  ===========  ==========================================================
 
-Culling off
------------
-
-COMPARE bit 2, CULL_OFF, came with ECO 1. While it applies, every quad of a covered tile gets
-the ambiguous code, and the quads of uncovered tiles keep code 3. The tiles still classify every
-block as above, and the top forces their codes to ambiguous where they enter the result stage,
-ahead of the select of the uncovered code. The force therefore reaches the result queue and the
-cull counter alike, but not results already in the queue. CULL_OFF is part of the configuration.
-It travels with the compare function and applies at the same edge, with no block in flight, so a
-block's codes follow the configuration under which the block was accepted, also across a replay.
-Nothing else changes: the cache, tag checks, misses, fills, replays, result order, latency and the
-hit and miss counters behave as with culling on. The tiles keep their two-bit compare input.
-
 The result code word holds quad ``q`` of tile ``k`` in bits ``[2*(4*k+q) +: 2]``.
 
 Plane cache
@@ -159,7 +146,8 @@ that ends the current cycle, unless the rule says otherwise.
 Count  What it counts
 =====  ============================================================================================
 E      result entries reserved: blocks and replays granted whose result has not yet left the
-       ``res_`` port, and missed first passes until their dropped result reaches the result stage
+       ``res_`` port, and missed first passes until the end of the cycle in which the dropped
+       result is in the result stage (cycle 9, 10 at EVALUATORS = 9)
 P, R   1 when the port register (P) or the request register (R) holds a block
 M      new blocks that can still miss: those in the port register, the request register, the read
        cycle and the miss register
@@ -190,7 +178,9 @@ Block ready
 ``blk_ready`` is loaded at the end of cycle t for cycle t + 1. It is high when all of these hold:
 
 - the unit is out of reset, the walk is done, the configuration has been received, and no
-  configuration change or invalidation is pending;
+  configuration change or invalidation is pending. These two conditions are taken from ``cfg_hold``
+  in cycle t, before the edge, so ``blk_ready`` stays high for one cycle after a change becomes
+  pending and rises one cycle after the edge that applies it;
 - the replay queue's head has not received all of its fills, so no replay is waiting;
 - the skid buffer is empty, so no fill write is waiting;
 - the replay queue holds fewer than 64 - M blocks, and the staging queue fewer than 8 - M;
@@ -223,8 +213,9 @@ Misses and replay
 
 A block with a miss on any covered tile is written to the 64-entry replay queue and to the
 8-entry staging queue at the end of cycle 4, when its new block is in the miss register. Its
-result entry stays reserved until its dropped result reaches the result stage. A block that hits
-gives back its replay and staging entries at the same edge.
+result entry stays reserved until the end of the cycle in which the dropped result is in the
+result stage (cycle 9, 10 at EVALUATORS = 9). A block that hits gives back its replay and staging
+entries at the same edge.
 
 The staging queue sends one miss request per covered tile of its oldest block (not only the
 missed tiles) on the ``miss_`` port, lowest tile first, and frees the entry when the last one is
@@ -290,9 +281,10 @@ until it raises the next one:
 =============  =====  ========================================================================
 Field          Bits   Meaning
 =============  =====  ========================================================================
-kind           3      configuration, invalidation or counter snapshot, one bit each
+kind           3      configuration, invalidation or counter snapshot, one bit each; the
+                      configuration bit may be set beside either of the others
 select         2      the counter of a snapshot: 0 hit, 1 miss, 2 cull
-compare        3      COMPARE when the request is raised (bit 2 CULL_OFF, from ECO 1)
+compare        2      COMPARE when the request is raised
 clear depth    24     CLEAR_DEPTH when the request is raised
 =============  =====  ========================================================================
 
@@ -307,19 +299,26 @@ The handshake follows four rules:
    it, unserved, at the edge after it sees the core in reset.
 #. The core lowers the acknowledge at the edge after it sees the request low, and in a core reset.
 
+After a reset, the resend, or the defaults after an APB reset, is raised before any other request
+or in the same one. The first request raised once it is due carries the configuration, alone or
+beside the invalidation or snapshot of the access that raises it, so it never waits behind a
+request from software and that access keeps its own wait states. A configuration write sent while
+it is due stands in for it.
+
 The core acts on a word as follows:
 
 - Every request copies compare and clear depth into the pending configuration. Since every word
   carries the APB registers of its time, this copy only brings a pending configuration up to date.
 - A configuration request marks the configuration pending and clears the configuration-needed
   flag.
-- An invalidation marks an invalidation pending.
+- An invalidation marks an invalidation pending. Beside a configuration, both apply at the same
+  edge.
 - A snapshot request copies the selected counter into the snapshot register, which the APB block
   reads behind its synchronized acknowledge. The snapshot register changes only when the core takes
   a snapshot request.
 
-``cfg_hold`` is high while the configuration is needed or a change is pending, and the top holds
-``blk_ready`` low meanwhile. The top reports the unit drained (``core_drained``) under the
+``cfg_hold`` is high while the configuration is needed or a change is pending, and ``blk_ready``
+follows it one cycle late. The top reports the unit drained (``core_drained``) under the
 conditions of the section Drain. At the first edge at which a change is pending and the unit is
 drained, the core applies every pending change at once. The configuration moves to
 ``cfg_compare`` and ``cfg_clear_depth``, a pending invalidation pulses ``walk_start`` for one
@@ -328,13 +327,14 @@ cycle, and ``cfg_hold`` falls at that edge unless the configuration is still nee
 Invalidation clears the valid bit of every record in a 256-cycle walk of all banks. An invalidation
 applied while the walk runs starts it again at index 0.
 
-The hit and miss counters count tile lookups of covered tiles on a block's first pass. The cull
-counter counts reject codes in results that enter the result queue, after the force of culling off,
-so it stands still from four cycles after the edge at which CULL_OFF applies. They are 32-bit counters in the
-core clock domain that wrap, and a core reset clears them. Each counter has four stages: a register
-of the events with reject codes already counted per tile, a carry-save sum over the tiles, an add
-into the counter's low byte, and the carry into its upper 24 bits. The low byte is shown a cycle
-late to match the upper bits, so a counter value never tears.
+The hit and miss counters count tile lookups of covered tiles on a block's first pass, in the cycle
+in which the block is in the miss register (cycle 4). The cull counter counts reject codes in
+results that enter the result queue, in the cycle in which the result is in the result stage
+(cycle 9, 10 at EVALUATORS = 9). They are 32-bit counters in the core clock domain that wrap, and
+a core reset clears them. Each counter has four stages: a register of the events with
+reject codes already counted per tile, a carry-save sum over the tiles, an add into the counter's
+low byte, and the carry into its upper 24 bits. The low byte is shown a cycle late to match the
+upper bits, so a counter value never tears.
 
 Resets
 ------
@@ -424,7 +424,7 @@ Signal (in ``u_apb``)      Direction    Synchronizer or register            Qual
 =========================  ===========  ==================================  ========================
 ``u_regs.request``         to core      ``u_core.u_request_sync``           --
 ``u_regs.request_*``       to core      ``u_core.taken_*``,                 clock gate
-(32 bits)                               ``u_core.pending_compare``,         ``u_capture_gate``,
+(31 bits)                               ``u_core.pending_compare``,         ``u_capture_gate``,
                                         ``u_core.pending_clear_depth``      opened by the
                                                                             synchronized request
 ``u_core.acknowledge``     to APB       ``u_regs.u_acknowledge_sync``       --
@@ -511,3 +511,19 @@ The models leave out the following:
 - configuration changes, which wait for the same drain without the walk, and the APB crossing;
 - invalidation and reset in the message model;
 - fairness: liveness shows that every block can leave, not a bound on how long a replay waits.
+
+ECO 1: culling off
+------------------
+
+ECO 1 adds COMPARE bit 2, CULL_OFF, as a patch to the RTL, bench and reference model in ``eco/``.
+It is not in release 1.0.1, where bit 2 is an unused bit. While CULL_OFF applies, every quad of a
+covered tile gets the ambiguous code, and the quads of uncovered tiles keep code 3. The tiles still
+classify every block, and the top forces their codes to ambiguous where they enter the result
+stage, ahead of the select of the uncovered code. The force therefore reaches the result queue and
+the cull counter alike, but not results already in the queue, so CULL_COUNT stands still from four
+cycles after the edge at which CULL_OFF applies. CULL_OFF is part of the configuration. It rides
+as bit 2 of the compare field of the request word, travels with the compare function and applies
+at the same edge, with no block in flight, so a block's codes follow the configuration under which
+the block was accepted, also across a replay. Nothing else changes: the cache, tag checks, misses,
+fills, replays, result order, latency and the hit and miss counters behave as with culling on. The
+tiles keep their two-bit compare input.

@@ -121,9 +121,10 @@ Runs
 
 Each run is selected with ``+test=NAME`` and takes the core period from ``+period_ns``. The APB
 clock runs at 5 ns with an offset, so its edges drift across the core cycle. On the RTL at 18
-evaluators each run takes 2,600 to 5,800 core cycles and under 0.2 s, and all ten take about 1 s.
-We ran all ten with seeds 1 to 8 at 18 and at 9 evaluators, and from random and all-ones initial
-states of the RTL, and all passed.
+evaluators each run takes 2,600 to 5,800 core cycles and under 0.2 s, except ``resend_reads`` with
+about 13,300. The first ten ran with seeds 1 to 8 at 18 and at 9 evaluators, and from random and
+all-ones initial states of the RTL, and all passed. ``resend_reads`` passed with seeds 1 to 8 at
+both sizes.
 
 .. list-table::
    :header-rows: 1
@@ -199,11 +200,24 @@ states of the RTL, and all passed.
        every hit and miss, then the counters and the register map: unused offsets, writes to
        STATUS and the counters, and the ignored address bits 1:0.
      - none
+   * - ``resend_reads``
+     - Counter reads back to back, each setup phase in the ``clk_apb`` cycle after the last read
+       completed, while the configuration must be sent again: power-up with either reset released
+       first, and core resets of 2, 3, 5, 9, 17, 41 and random lengths at random phases, idle and
+       with hit traffic, after a configuration other than the defaults was written.
+       ``blk_ready`` must rise within 40 cycles of the end of the walk, STATUS bits 1:0 must then
+       read 0, and results must follow the written configuration. Writes of COMPARE, CLEAR_DEPTH
+       and 1 to COMMAND among the reads around short core resets, every access held to the
+       wait-state table. An APB reset alone, after which blocks accepted from 20 ``clk_apb``
+       cycles after the rise must follow the defaults. The log gives the most wait states of a
+       counter read that met a due resend (8 on both builds).
+     - none
 
 ECO 1 (culling off)
 ~~~~~~~~~~~~~~~~~~~
 
-The patch in ``eco/`` changes the bench and the reference model with the RTL. Every tracked
+ECO 1 is not in release 1.0.1. Its patch in ``eco/`` changes the bench and the reference model
+with the RTL, and applies to the RTL of commit 7499073. Every tracked
 configuration carries CULL_OFF, and the model gives code 2 to every quad of a covered tile and
 code 3 to the rest while it applies. ``set_config`` now writes COMPARE bit 2 on purpose only,
 because release 1.0's random upper bits would turn culling off (review finding E-5). The
@@ -267,7 +281,7 @@ Protocol models) are cases in these runs.
 Mutants and coverage
 ~~~~~~~~~~~~~~~~~~~~
 
-Both levels are judged with the ten runs above, the tile through the top (``signoff run
+Both levels are judged with the eleven runs above, the tile through the top (``signoff run
 signoff/NAME.toml --only design,bench,mutants,coverage``).
 
 ==========  ===============  ===================  ============  ============
