@@ -217,6 +217,10 @@ module hiz_tb;
   bit     drain_watch = 1'b0;
   int     drain_low_cycles = 0;
 
+  // blk_ready under counter reads
+  bit     read_watch = 1'b0;
+  int     ready_low_cycles = 0;
+
   // configuration as APB holds it, and its history as the core may apply it
   logic [1:0]                   apb_compare = DEFAULT_COMPARE;
   logic [CLEAR_DEPTH_WIDTH-1:0] apb_clear_depth = DEFAULT_CLEAR_DEPTH;
@@ -963,6 +967,18 @@ module hiz_tb;
           fail($sformatf("blk_ready back after a configuration change with block %06h tag %04h still in flight",
                          outstanding[order[0]].addr, outstanding[order[0]].tag));
         drain_low_cycles = 0;
+      end
+    end
+
+    // A counter read changes no configuration. With the configuration applied and nothing pending,
+    // blk_ready keeps to the slot grid while the reads go on.
+    if (read_watch && judging && !core_closed()) begin
+      if (blk_ready) begin
+        ready_low_cycles = 0;
+      end else begin
+        ready_low_cycles++;
+        if (ready_low_cycles == BLOCK_CYCLES)
+          fail($sformatf("blk_ready low for %0d cycles during counter reads, with no change pending", ready_low_cycles));
       end
     end
 
@@ -2353,6 +2369,12 @@ module hiz_tb;
   task automatic run_counters();
     logic [APB_DATA_WIDTH-1:0] data;
     int waits;
+    longint window_start;
+    int unsigned accepted_before;
+    int unsure_before;
+    int window;
+    real figure;
+    real expected;
     make_pool(48, 1'b0);
     traffic_distinct_index = 1'b1;
     res_ready_percent = 90;
@@ -2392,6 +2414,35 @@ module hiz_tb;
     wait_cycles(600);
     wait_drained();
     check_counters();
+
+    // counter reads beside an idle unit, then beside hits offered every cycle
+    settle();
+    make_pool(16, 1'b1);
+    offer_pool(pool.size());
+    res_ready_percent = 100;
+    apb_expect(REG_STATUS, 32'd0);
+    ready_low_cycles = 0;
+    read_watch = 1'b1;
+    start_reads();
+    wait_cycles(300);
+    traffic_distinct_index = 1'b0;
+    traffic_depth = 8;
+    traffic_on = 1'b1;
+    wait_cycles(100);
+    window = 600;
+    window_start = edge_count;
+    accepted_before = accept_sequence;
+    unsure_before = unsure_accepts;
+    wait_cycles(window);
+    figure = real'(accept_sequence - accepted_before) / real'(edge_count - window_start);
+    read_watch = 1'b0;
+    stop_reads();
+    wait_drained();
+    if (unsure_accepts != unsure_before)
+      fail($sformatf("%0d blocks beside the counter reads were not sure hits", unsure_accepts - unsure_before));
+    expected = (EVALUATORS >= 18) ? 1.0 : 0.5;
+    if (figure < expected - 1.0 / real'(window))
+      fail($sformatf("throughput %0.4f blocks per cycle with counter reads back to back, expected %0.2f", figure, expected));
   endtask
 
   task automatic run_resend_reads();
