@@ -3,19 +3,19 @@ hiz,bench_cycles,3463
 hiz,bench_hit_blocks_per_cycle,1
 hiz,bench_steady_end_ns,3068
 hiz,bench_steady_start_ns,1180
-hiz,cell_area_um2,3552.02
+hiz,cell_area_um2,3573.02
 hiz,core_area_um2,88702.4
 hiz,die_area_um2,91455.1
-hiz,excepted_endpoints,277
+hiz,excepted_endpoints,276
 hiz,exceptions,14
-hiz,hold_slack_ns,0.001472
+hiz,hold_slack_ns,0.008029
 hiz,max_delays_ns,5.943
 hiz,period_ns,0.943
-hiz,power_mw,166.532
-hiz,setup_slack_ns,0.010912
-hiz,synth_cells,13189
-hiz,timed_endpoints,27057
-hiz,wire_length_um,486825
+hiz,power_mw,166.629
+hiz,setup_slack_ns,0.009717
+hiz,synth_cells,13182
+hiz,timed_endpoints,27056
+hiz,wire_length_um,488004
 hiz_eco1,bench_cycles,3463
 hiz_eco1,bench_hit_blocks_per_cycle,1
 hiz_eco1,bench_steady_end_ns,3068
