@@ -7,9 +7,10 @@ section Outlines at RTL freeze). It contains eight hardened tester tiles and ele
 It has 724 signal pins on its west, east and north edges, with the core clock at the southwest
 corner. Signals use M1 to M7, and the supply pins are the block's M9 straps.
 
-Unless a figure says otherwise, it comes from the release run of commit 145944d (run record *Release
-1.0*), which gives SIGNOFF PASS at both levels (section Status). The pin positions, supply straps
-and timing at the pins were read from that build's hand-off views by ``make handoff-read``.
+Unless a figure says otherwise, it comes from the sign-off runs of release 1.0.1 at commit
+727f65e (run record *Release 1.0.1*), which give SIGNOFF PASS at both levels (section Status).
+The pin positions, supply straps and timing at the pins were read from that build's hand-off
+views by ``make handoff-read``.
 
 Pins
 ----
@@ -60,9 +61,9 @@ North    fills ``fill_*``                      258    clk_core     470 ps
 =======  ====================================  =====  ===========  ==========================
 
 The budgets count from the mean arrival of the clock at the block's 817 port registers, not from
-its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 447.9 ps
-after the edge at ``clk_core`` at SS, 352.4 ps at TT and 297.3 ps at FF. At SS every port
-register is within 20.1 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
+its clock pin. The clock report over both levels (``make check-clocks``) puts that mean at 445.2 ps
+after the edge at ``clk_core`` at SS, 350.2 ps at TT and 295.3 ps at FF. At SS every port
+register is within 16.9 ps of it. A neighbour whose own port registers are clocked at the same arrival sees
 exactly these budgets. Where a neighbour's registers are clocked earlier or later, the budget on
 its side moves by the difference.
 
@@ -75,9 +76,9 @@ the following for the result codes and the block input's plane:
 ===============================================  ====================  ====================
 Figure at the pins (4 fF on each output)         SS                    FF
 ===============================================  ====================  ====================
-``clk_core`` to ``res_code``, 64 of 64 bits      609.1 to 691.0 ps     368.9 to 403.8 ps
-Setup at ``blk_plane``, 114 of 114 bits          -234.2 to -126.4 ps   -196.2 to -155.1 ps
-Hold at ``blk_plane``, 114 of 114 bits           187.5 to 296.1 ps     188.4 to 225.6 ps
+``clk_core`` to ``res_code``, 64 of 64 bits      606.4 to 695.9 ps     367.1 to 408.6 ps
+Setup at ``blk_plane``, 114 of 114 bits          -224.5 to -112.6 ps   -192.7 to -143.9 ps
+Hold at ``blk_plane``, 114 of 114 bits           171.8 to 285.8 ps     175.5 to 222.4 ps
 ===============================================  ====================  ====================
 
 A setup figure below zero lets the data arrive that long after the edge at the pin, because the
@@ -97,20 +98,20 @@ the release run the clock report gives:
 =========================================  ========  ========  ========
 Figure (ps)                                SS        TT        FF
 =========================================  ========  ========  ========
-Insertion, latest sink                     506.8     401.3     343.5
-Skew over both levels                      84.6      66.4      59.9
-Port registers, mean arrival               447.9     352.4     297.3
-Port registers, farthest from the mean     20.1      20.8      22.3
+Insertion, latest sink                     508.9     393.7     328.7
+Skew over both levels                      80.9      55.0      43.9
+Port registers, mean arrival               445.2     350.2     295.3
+Port registers, farthest from the mean     16.9      12.5      14.3
 =========================================  ========  ========  ========
 
-At SS the tile copies' clock pins are reached at 259.8 to 280.9 ps, the tile flops at 399.8 to
-506.8 ps, the top's registers at 398.5 to 503.0 ps and the SRAM clock pins at 361.4 to 445.4 ps.
+At SS the tile copies' clock pins are reached at 259.8 to 282.7 ps, the tile flops at 400.4 to
+508.9 ps, the top's registers at 393.3 to 495.9 ps and the SRAM clock pins at 366.3 to 439.7 ps.
 The tree is the designed trunk of the floorplan note, section Clock. The chip's spine only has to
 deliver the edge at the corner pin, and the neighbours must plan for the block's insertion above
 when they balance their own trees.
 
-Each Liberty view also carries a clock tree path at ``clk_core`` (min 374.7 ps and max 472.1 ps
-at SS, min 252.6 ps and max 324.0 ps at FF). These figures do not match the clock report. A tool
+Each Liberty view also carries a clock tree path at ``clk_core`` (min 379.9 ps and max 280.0 ps
+at SS, min 255.4 ps and max 308.4 ps at FF). These figures do not match the clock report. A tool
 that balances the chip's tree on them would place the block's registers wrongly, so the chip's
 tree must be balanced on the clock report's figures. With
 an ideal clock at the chip level, OpenSTA also subtracts the clock tree path from every arc, so the
@@ -153,7 +154,7 @@ The SRAMs are taken at 8 mW for each of the eight 256x256 banks and 2 mW for eac
 64x64 register files, 70 mW for each block and 560 mW for the eight blocks of a GPU. Sign-off
 measures the cells' power on the final netlist at the typical corner, with the activity of the
 testbench's sustained workload. A tile's cells draw 4.39 mW there, and the top's own cells
-17.2 mW. Sign-off's total for the block, 166.5 mW, adds the stated 70 mW to the SRAMs' own 44.2 mW
+17.3 mW. Sign-off's total for the block, 166.6 mW, adds the stated 70 mW to the SRAMs' own 44.2 mW
 from their Liberty views. With the stated figures alone the block draws about 122 mW.
 
 The cells are held to at most 35% SLVT and at least 30% RVT at every level. Both levels close
@@ -162,15 +163,15 @@ which the hand-off's Vt report carries, gives the shares and the standard cells'
 before and after that recovery. The kit's cells state their leakage by input state, and the
 timer weighs each state by the probability of its input values. The Vt report's own summary reads
 the cells' Liberty alone, without the tile and SRAM views, so the nets that the tiles and SRAMs
-drive have no driver there. It counts slightly less leakage at the top, 40.0 and 23.6 uW:
+drive have no driver there. It counts slightly less leakage at the top, 47.3 and 24.3 uW:
 
 ==========  ================  ===================================  ================
 Level       Build             SLVT, LVT, RVT                       Leakage at TT
 ==========  ================  ===================================  ================
 hiz_tile    before recovery   12.4%, 18.9%, 68.7%                  19.39 uW
 hiz_tile    after recovery    0.0%, 9.5%, 90.5%                    3.88 uW
-hiz         before recovery   6.3%, 39.9%, 53.8%                   41.37 uW
-hiz         after recovery    3.3%, 26.5%, 70.2%                   24.45 uW
+hiz         before recovery   8.0%, 39.8%, 52.1%                   48.96 uW
+hiz         after recovery    3.6%, 26.3%, 70.1%                   25.32 uW
 ==========  ================  ===================================  ================
 
 Resets
@@ -252,14 +253,10 @@ chain list gives every chain with its clock, length, ports and the tile copy it 
 Chains         Clock         Flops per chain                Inverting
 =============  ============  =============================  ==========================
 4k to 4k + 3   ``clk_core``  357, 358, 357, 357             4k, 4k + 2, 4k + 3
-32 to 38       ``clk_core``  548, 547, 548, 550, 548, 547,  33, 37
+32 to 38       ``clk_core``  548, 547, 548, 548, 548, 547,  33, 37
                              548
-39             ``clk_apb``   105                            39
+39             ``clk_apb``   103                            39
 =============  ============  =============================  ==========================
-
-ECO 1 added two flops to chain 35 and two to chain 39, which had 548 and 103 in release 1.0, so
-no chain changed its polarity. The table gives release 1.1's lengths from the ECO stage's chain
-report. Release 1.0's hand-off lists 548 and 103 for those two chains.
 
 A chain with an odd number of flops inverts, because every scan flop shifts from its inverted
 output. The tester must expect such a chain's pattern at ``scan_out`` complemented.
@@ -312,30 +309,29 @@ places the abstract on a floorplan and times the pins. It fails if any output la
 clock-to-output arc or any ``blk_plane`` bit its setup and hold checks. ``make handoff-read-bad``
 shows that it rejects a copy of the slow view whose ``res_code`` arcs have been removed.
 
-The release run's hand-off came from commit 145944d with a clean working tree; its checksums are
-in its ``MANIFEST`` (run record *Release 1.0*).
+The release's hand-off came from commit 727f65e with a clean working tree, and its checksums are
+in its ``MANIFEST`` (run record *Release 1.0.1*).
 
 Status
 ------
 
-Release 1.1 adds ECO 1 (culling off) to the top. It is not signed off: its routed database and
-sign-off run are still open (run record *ECO 1: culling off on the released top*), and the
-hand-off below is release 1.0's. Once ECO 1 is signed off, ``make handoff`` writes the top's views
-from the ECO'd database and its ``MANIFEST`` names ECO 1.
-
-Release 1.0 is signed off at 145944d. Both levels give SIGNOFF PASS under the release bars: the
-tile with +6.4 ps of setup at SS and +9.3 ps of hold at FF, the top with +10.9 ps and +1.5 ps in
-both modes at every corner, and the worst register clock pin slew at the top is 40.1 ps at TT
-against 60 ps. Our own checks on the top give:
+Release 1.0.1 is signed off at 727f65e. It is release 1.0 with the resend after a reset raised
+ahead of software's requests (specification, section Configuration, commands and counters), and
+its top was laid out again. Both levels give SIGNOFF PASS under the release bars: the tile with
++6.4 ps of setup at SS and +9.3 ps of hold at FF, the top with +9.7 ps and +8.0 ps in both modes at
+every corner, and the worst register clock pin slew at the top is 34.2 ps at TT against 60 ps. Our
+own checks on the top give:
 
 - ``make top-scan-shift`` shifts all 40 chains through the tile copies, and rejects a copy with top
   chain 33 and tile copy 5's chain 1 cut.
 - ``make check-clocks`` gives the figures in section Clock.
-- ``make check-flat-timing`` passes: setup +8.1 ps at func SS, hold +1.3 ps at func FF, and in
+- ``make check-flat-timing`` passes: setup +2.2 ps at func SS, hold +8.0 ps at func FF, and in
   shift at SS and FF.
 - ``make check-vt`` gives the shares in section Power.
 - ``make handoff-read`` reads the views at SS, TT and FF, with every output arc and every ``blk_plane``
   check present.
+
+ECO 1 (culling off) is not in release 1.0.1 (specification, section ECO 1: culling off).
 
 Limits of the figures
 ---------------------

@@ -588,6 +588,24 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
      - 0 (incremental global route)
      - 0 (the router's count; 24 after pass 1)
      - 91,455
+   * - `2026-12-24-release-1.0.1`_
+     - hiz_tile
+     - release 1.0.1: tile rebuilt by make (views equal to the committed ones), SIGNOFF PASS with --release
+     - +6.4
+     - 0
+     - +9.3
+     - n/a
+     - 0
+     - 2,704.6
+   * - `2026-12-24-release-1.0.1`_
+     - hiz
+     - release 1.0.1: top laid out again from synthesis with the resend repair; SIGNOFF PASS with --release
+     - +9.7
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 91,455
 
 .. _2026-12-20-hiz_tile-first-placement: 2026-12-20-hiz_tile-first-placement.rst
 .. _2026-12-20-hiz_tile-scan-enable-tree: 2026-12-20-hiz_tile-scan-enable-tree.rst
@@ -615,3 +633,4 @@ Every run has 5% derates and 28 ps setup and 8 ps hold uncertainty.
 .. _2026-12-23-eco-larger-drive-put-back: 2026-12-23-eco-larger-drive-put-back.rst
 .. _2026-12-24-eco1-culling-off: 2026-12-24-eco1-culling-off.rst
 .. _2026-12-24-eco1-drives-and-equivalence: 2026-12-24-eco1-drives-and-equivalence.rst
+.. _2026-12-24-release-1.0.1: 2026-12-24-release-1.0.1.rst
