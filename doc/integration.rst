@@ -309,8 +309,9 @@ places the abstract on a floorplan and times the pins. It fails if any output la
 clock-to-output arc or any ``blk_plane`` bit its setup and hold checks. ``make handoff-read-bad``
 shows that it rejects a copy of the slow view whose ``res_code`` arcs have been removed.
 
-The release's hand-off came from commit 727f65e with a clean working tree, and its checksums are
-in its ``MANIFEST`` (run record *Release 1.0.1*).
+The release's hand-off came from commit edf29c0, which adds only documents and the layout picture
+to 727f65e, with a clean working tree. Its checksums are in its ``MANIFEST`` (run record *Release
+1.0.1*).
 
 Status
 ------

@@ -142,8 +142,9 @@ release. Sign-off's worst setup at func SS is +9.7 ps. Release 1.0's flat timing
 Hand-off
 --------
 
-``make handoff`` wrote the folder from the top and the tile, with the manifest naming release
-1.0.1 and its commit. ``make handoff-read`` read the top's views at SS, TT and FF with every
+``make handoff`` wrote the folder from the top and the tile at edf29c0, which adds only documents
+and the layout picture to 727f65e, with a clean working tree and the manifest naming release
+1.0.1. ``make handoff-read`` read the top's views at SS, TT and FF with every
 output arc and every ``blk_plane`` check present:
 
 ::

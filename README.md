@@ -14,7 +14,8 @@ hardened once and placed eight times.
 
 Release 1.0.1 is **signed off** at commit 727f65e (run record *Release 1.0.1*): SIGNOFF PASS
 under the release bars for `hiz_tile` and `hiz`, and every own check passes on the routed
-netlists. It is release 1.0 with two repairs. The APB block's resend after a reset, or the defaults
+netlists. The hand-off was written from edf29c0, which adds only documents and the layout picture.
+It is release 1.0 with two repairs. The APB block's resend after a reset, or the defaults
 after an APB reset, rides in the first request raised and no longer waits behind counter reads or
 invalidations (specification, section Configuration, commands and counters), and `make
 check-vt` fails a level that misses the Vt shares in `make signoff`, the routed checks and the
