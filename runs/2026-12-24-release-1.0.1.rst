@@ -84,8 +84,8 @@ needed no setup fix and recovered leakage by 4,003 flavour swaps:
 Adding the bench run to ``design.json`` and ``designs/hiz_tile.json`` changed an input of both
 levels' synthesis stamps, since the bench list sits in the same file as the RTL list. ``make``
 therefore built the tile once more, which wrote the same views again. The top's databases in this
-checkout were built before that change, so a clean clone of 3d0ae6e
-built the top again from synthesis with the committed tile views. Its DEF, netlists, Liberty
+checkout were built before that change, so a clean clone of 3d0ae6e built the top again from
+synthesis with the committed tile views. Its DEF, netlists, Liberty
 views, abstract and chain report equal this checkout's byte for byte, and its GDS and SPEF differ
 only in the time stamps they carry. The clone's build folder of the top, with stamps of the
 current inputs, then took the place of this checkout's for the hand-off.
@@ -118,8 +118,8 @@ Static IR drop, VDD and VSS (%)         1.39, 1.53       1.39, 1.53
 Clock slew at TT, worst (ps)            40.1             34.2
 ======================================  ===============  ===============
 
-The tile's release run at the same commit gave its release 1.0 figures again: setup +6.4 ps,
-hold +9.3 ps and 4.39 mW.
+The tile's release run at 3d0ae6e, on the rebuilt tile and with the bench's new runs, gave its
+release 1.0 figures again: setup +6.4 ps, hold +9.3 ps and 4.39 mW.
 
 Own checks
 ----------
@@ -144,8 +144,9 @@ Hand-off
 
 ``make handoff`` wrote the folder from the top and the tile at edf29c0, which adds only documents
 and the layout picture to 727f65e, with a clean working tree and the manifest naming release
-1.0.1. ``make handoff-read`` read the top's views at SS, TT and FF with every
-output arc and every ``blk_plane`` check present:
+1.0.1. ``make handoff-read`` read the top's views at SS, TT and FF with every output arc and
+every ``blk_plane`` check present, and ``make handoff-read-bad`` rejected the slow view without
+its ``res_code`` arcs:
 
 ::
 
