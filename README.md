@@ -43,7 +43,7 @@ What is open:
 `runs/table.rst` lists every run and links its record. Figures below come from the sign-off runs
 of 727f65e unless a row names another run, and `runs/signoff.csv` holds the top's figures from
 the recording run of that layout and the tile's from release 1.0's run, which the tile's release
-run of 727f65e matched.
+run of 3d0ae6e matched.
 
 ## Targets and results
 
